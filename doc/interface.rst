@@ -116,8 +116,10 @@ Clocks and resets
 
 ``axi_clk`` runs at half the core rate. It is made inside the unit by gating ``clk`` with ``axi_clk_en``
 after one register, so a rising edge of ``axi_clk`` falls on the rising edge of ``clk`` that follows the edge
-at which ``axi_clk_en`` was sampled high. The AXI master must be clocked by that same edge: the tile
-delivers the phase so that every unit and the AXI interconnect agree. Drive the AXI inputs from ``axi_clk``
+at which ``axi_clk_en`` was sampled high. With ``axi_clk_en`` high between core edges n and n+1, ``axi_clk``
+rises at edge n+2, not at edge n+1. The AXI master and interconnect must be clocked by edge n+2 as well,
+because the port budgets of 1.2 ns are referred to it. The tile delivers the phase so that every unit and
+the AXI interconnect agree. Drive the AXI inputs from ``axi_clk``
 edges and sample the outputs at them. Every AXI output changes only at an ``axi_clk`` edge.
 
 ``axi_clk_en`` must toggle for at least two AXI cycles while ``axi_rst_n`` is low, so that the AXI reset
@@ -132,8 +134,11 @@ The core reset alone does the following:
 - every core port stops at once (``upd0_ready``, ``upd1_ready`` and ``sp_in_ready`` low, ``sp_out_valid`` low),
   and no AXI transfer is accepted;
 - updates, loads and drain beats in flight are lost, and the counts and error flags return to zero;
+- ``CTRL`` returns to its reset value, so the mode is ACCUMULATE, ``CLEAR_ON_DRAIN`` is clear and, in the
+  final revision, both format bits are clear. A LOAD or DRAIN pass that was running or finished is not
+  started again;
 - after the reset ends, every word is written with +0.0 (128 cycles), ``STATUS.INIT_DONE`` is then set, and
-  the port of the mode that ``CTRL`` holds opens (a LOAD or DRAIN pass then starts at beat 0).
+  the lanes open.
 
 The AXI reset alone does the following:
 
@@ -143,7 +148,9 @@ The AXI reset alone does the following:
   ACCUMULATE, so a ``CTRL`` value that has not yet seen an AXI edge is never acted on;
 - counts and error flags are kept, because they belong to the core.
 
-No port accepts a transfer while the logic behind it is in reset. A request presented in the first cycle
+The ready outputs are cleared before the logic behind them takes the reset, so no port accepts a transfer
+while the logic behind it is in reset. An AXI write accepted at edges 1 to 4 of a core reset takes effect
+before the core reset does. A request presented in the first cycle
 after a reset ends is accepted as soon as its port opens: for the lanes and the stream port that is after
 the +0.0 fill, for AXI a few cycles after the release.
 
@@ -195,6 +202,12 @@ when every read row has been delivered and every clear write is done. A drain in
 set ``DRAIN_DONE``. The AXI reset alone leaves DRAIN in the same way.
 
 A LOAD pass that is left early has written exactly the beats that were accepted.
+
+Every write that changes ``CTRL.MODE`` ends the current operation, even if a later write sets the old mode
+again before the change is complete. The mode that ``CTRL`` holds when the old operation has finished is
+then entered, and a LOAD or DRAIN pass starts at beat 0. For example, in DRAIN with rows 0 to 5 read and
+the sink stalled, a write of ACCUMULATE followed by a write of DRAIN gives a first pass that ends with
+``sp_out_last`` on the beat of row 5, followed by a full pass of 256 beats from beat 0.
 
 Updates
 -------

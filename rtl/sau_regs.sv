@@ -141,9 +141,11 @@ module sau_regs (
     end
   end
 
-  // write the control register
+  // The core reset alone also returns CTRL to its reset value, so that a finished LOAD or
+  // DRAIN pass is not started again after the fill. The stretched bank reset is taken
+  // because it lasts at least four core cycles, so that an AXI edge always samples it.
   always_ff @(posedge axi_clk) begin
-    if (axi_rst) begin
+    if (axi_rst | bank_rst) begin
       ctrl_mode <= MODE_ACCUMULATE;
       clear_on_drain <= 1'b0;
       format0 <= 1'b0;
@@ -272,10 +274,11 @@ module sau_regs (
     end
   end
 
-  // Follow the control register, except while either copy of the AXI reset is asserted.
-  // The core's copy can end before the AXI domain has reset CTRL when the phase starts
-  // late, so the AXI domain's own reset, which ends only after CTRL is reset, holds it too.
-  assign target_mode = (core_axi_rst | axi_rst) ? MODE_ACCUMULATE : ctrl_mode;
+  // Follow the control register, except while either copy of the AXI reset or the bank
+  // reset is asserted. The core's copy can end before the AXI domain has reset CTRL when
+  // the phase starts late, so the AXI domain's own reset, which ends only after CTRL is
+  // reset, holds it too. The bank reset ends only after CTRL has seen it.
+  assign target_mode = (core_axi_rst | axi_rst | bank_rst) ? MODE_ACCUMULATE : ctrl_mode;
 
   // Change mode only once nothing is in flight. The bank busy flags are two
   // registers late, so the quiet state must hold for a few cycles in a row.
