@@ -227,6 +227,9 @@ module merrick_sau_tb;
   bit axi_en_q = 1'b0;
   bit axi_phase_run = 1'b1;
   longint axi_release_edge = -100000;
+  longint axi_reset_edge = -100000;
+  int early_writes = 0;
+  int early_reads = 0;
 
   // lane traffic
   int lane_src [2];
@@ -325,6 +328,8 @@ module merrick_sau_tb;
   logic [31:0] prev_rdata = '0;
   logic [1:0] prev_rresp = '0;
   logic [40:0] prev_axi_outputs = '0;
+  logic [64:0] prev_axi_inputs = '0;
+  longint axi_output_changes = 0;
   bit prev_edge_axi = 1'b0;
   bit prev_axi_known = 1'b0;
 
@@ -522,8 +527,9 @@ module merrick_sau_tb;
     if (log_on) $display("LOG MODE %0d %0d %0d", cycle, ctrl_mode, ctrl_cod);
   endfunction
 
+  // CTRL returns to its reset value once the logic is in reset, at edge 5; an AXI write accepted
+  // at edges 1 to 4 takes effect first
   function automatic void reset_core_model();
-    drain_entry_t entry;
     for (int w = 0; w < WORDS; w++) image[w] = 64'h0;
     exp_err = 4'b0000;
     err_known = 4'b1111;
@@ -536,13 +542,15 @@ module merrick_sau_tb;
     drain_done_known = 1'b1;
     drain_active = 1'b0;
     drain_entries.delete();
-    if (effective_mode() == DRAIN) begin
-      entry.cod = ctrl_cod;
-      entry.left = 1'b0;
-      drain_entries.push_back(entry);
+    if (core_low_run >= 5 && (ctrl_mode != ACCUMULATE || ctrl_cod || ctrl_format != 2'b00)) begin
+      ctrl_mode = ACCUMULATE;
+      ctrl_cod = 1'b0;
+      ctrl_format = 2'b00;
+      log_mode();
     end
-    lanes_ok = effective_mode() == ACCUMULATE;
-    load_ok = effective_mode() == LOAD;
+    if (core_low_run >= 5) close_port_tx = -1;
+    lanes_ok = 1'b1;
+    load_ok = 1'b0;
   endfunction
 
   // edge monitor, checks and drivers
@@ -831,6 +839,7 @@ module merrick_sau_tb;
     if (!s_axi_rst_n) begin
       axi_low_run++;
       axi_high_run = 0;
+      if (axi_low_run == 1) axi_reset_edge = cycle;
       if (axi_low_run == 1 && log_on) $display("LOG RESET %0d axi", cycle);
     end else begin
       if (axi_low_run > 0) axi_release_edge = cycle;
@@ -899,6 +908,10 @@ module merrick_sau_tb;
     aw_taken = s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready;
     if (axi_reset_seen && s_axi_awready != s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
     if ((ar_taken || aw_taken) && axi_blocked()) fail("AXI transfer accepted while the port is in reset");
+    if ((core_low_run >= 1 && core_low_run <= 4) || (axi_low_run >= 1 && axi_low_run <= 4)) begin
+      early_writes += int'(aw_taken);
+      early_reads += int'(ar_taken);
+    end
     // An access taken while the AXI reset pin is low is lost with the reset
     if (!s_axi_rst_n && (ar_taken || aw_taken)) begin
       err_known[3:2] = 2'b00;
@@ -1034,6 +1047,7 @@ module merrick_sau_tb;
 
   always @(posedge clk) begin
     logic [40:0] axi_outputs;
+    logic [64:0] axi_inputs;
     cycle = cycle + 1;
 
     // sample pins before the edge
@@ -1098,10 +1112,15 @@ module merrick_sau_tb;
     // AXI edge
     if (edge_axi) axi_edge_step();
 
-    // AXI outputs move only on AXI edges
+    // AXI outputs and the bench's own AXI inputs move only on AXI edges
     axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+    axi_inputs = {s_axi_awvalid, s_axi_awaddr, s_axi_wvalid, s_axi_wdata, s_axi_wstrb, s_axi_bready, s_axi_arvalid, s_axi_araddr, s_axi_rready};
     if (axi_reset_seen && prev_axi_known && axi_outputs != prev_axi_outputs && !prev_edge_axi)
       fail("an AXI output changed at a core edge that is not an AXI edge");
+    if (axi_reset_seen && prev_axi_known && axi_outputs != prev_axi_outputs) axi_output_changes++;
+    if (prev_axi_known && axi_inputs != prev_axi_inputs && !prev_edge_axi)
+      fail("the bench changed an AXI input at a core edge that is not an AXI edge");
+    prev_axi_inputs = axi_inputs;
     if (axi_reset_seen && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp}))
       fail("AXI control output unknown after reset");
     prev_axi_outputs = axi_outputs;
@@ -1117,6 +1136,9 @@ module merrick_sau_tb;
     drive_load();
     drive_sink();
     axi_clk_en <= axi_phase_run ? !axi_clk_en : 1'b0;
+
+    // Sample axi_clk_en here and take the next core edge as an AXI edge, so that axi_clk_en high between
+    // edges n and n+1 gives the AXI edge n+2, as in the unit. The unit's own axi_clk is never used.
     axi_en_q = axi_clk_en;
     report_failures();
   end
@@ -1872,6 +1894,107 @@ module merrick_sau_tb;
   endtask
 
   // DR-3: leaving DRAIN with beats read ahead, mode changes with traffic in flight
+  // Leave a stalled drain and enter DRAIN again before the drain FIFO is empty
+  task automatic restored_drain();
+    logic [31:0] value;
+    longint start;
+    int ended;
+    int full;
+    int stall_at;
+    int first_beats;
+    lanes_random(IDX_UNIFORM, VAL_MIXED, 70, 70);
+    tick(300);
+    lanes_off();
+    wait_lanes_idle();
+    ended = drain_passes_ended;
+    full = drain_passes_full;
+    stall_at = rand_range(RS_TEST, 3, 8);
+    sink_mode = SINK_ALWAYS;
+    set_mode(DRAIN, 1'b1);
+    start = cycle;
+    while (!(drain_active && drain_delivered >= stall_at) && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 1000) timeout("drain progress");
+    end
+    sink_mode = SINK_STALL;
+    tick(20);
+    set_mode(ACCUMULATE, 1'b1);
+    set_mode(DRAIN, 1'b1);
+    if (drain_passes_ended != ended) fail("the stalled drain pass ended before the sink was released");
+    note($sformatf("  sink stalled after %0d beats, ACCUMULATE and DRAIN written while it stalls", drain_delivered));
+
+    // release the sink until the first pass ends
+    sink_mode = SINK_ALWAYS;
+    start = cycle;
+    while (drain_passes_ended == ended && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 1000) timeout("the end of the left drain pass");
+    end
+    sink_mode = SINK_STALL;
+    first_beats = drain_delivered;
+    if (drain_passes_full != full) fail($sformatf("the drain pass left by a write of ACCUMULATE delivered all 256 beats"));
+    else note($sformatf("  first pass ended with sp_out_last on beat %0d", first_beats - 1));
+    reg_read(REG_STATUS, value);
+    if (value[7]) fail("STATUS.DRAIN_DONE set by a drain pass cut short by a write of ACCUMULATE");
+
+    // the second pass delivers all 256 beats from beat 0
+    sink_mode = SINK_RANDOM;
+    sink_pct = 80;
+    start = cycle;
+    while (drain_passes_ended == ended + 1 && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 3000) timeout("the drain pass after DRAIN was written again");
+    end
+    if (drain_passes_full != full + 1) fail($sformatf("the drain pass after DRAIN was written again ended after %0d beats", drain_delivered));
+    else note($sformatf("  second pass of 256 beats from beat 0, the %0d words of the first pass read +0.0", 4 * first_beats));
+    tick(4);
+    reg_read(REG_STATUS, value);
+    if (!value[7]) fail("STATUS.DRAIN_DONE clear after the full second pass");
+    sink_mode = SINK_ALWAYS;
+    set_mode(ACCUMULATE, 1'b0);
+  endtask
+
+  // Leave LOAD and enter it again with the two writes back to back
+  task automatic restored_load();
+    logic [31:0] value;
+    longint start;
+    int leave_id;
+    int enter_id;
+    int stop_at;
+    load_pct = 100;
+    push_random_beats(BEATS + 80, VAL_MIXED);
+    set_mode(LOAD, 1'b0);
+    stop_at = rand_range(RS_TEST, 20, 60);
+    start = cycle;
+    while (load_beat < stop_at && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 1000) timeout("load progress");
+    end
+    axi_write_pipeline = 1'b1;
+    leave_id = tx_new(1'b1, REG_CTRL, {30'h0, ACCUMULATE}, 4'hF);
+    enter_id = tx_new(1'b1, REG_CTRL, {30'h0, LOAD}, 4'hF);
+    tx_wait(leave_id);
+    stop_at = load_beat;
+    tx_wait(enter_id);
+    axi_write_pipeline = 1'b0;
+    note($sformatf("  LOAD left after %0d beats, the writes of ACCUMULATE and LOAD accepted %0d cycles apart",
+                   stop_at, tx_accept_edge[enter_id] - tx_accept_edge[leave_id]));
+    start = cycle;
+    while (load_beat < BEATS && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 2000) timeout("the LOAD pass after LOAD was written again");
+    end
+    note("  new pass accepted 256 beats from beat 0");
+
+    // more beats stay offered and must not be taken
+    tick(100);
+    reg_read(REG_STATUS, value);
+    if (!value[6]) fail("STATUS.LOAD_DONE clear after the restored LOAD pass");
+    set_mode(ACCUMULATE, 1'b0);
+    drop_load();
+    drain_pass(1'b0, SINK_RANDOM, 70, "after the restored LOAD pass");
+  endtask
+
   task automatic test_modes();
     logic [31:0] status;
     longint start;
@@ -1961,6 +2084,11 @@ module merrick_sau_tb;
     wait_lanes_idle();
     check_registers();
 
+    note("modes: DRAIN with CLEAR_ON_DRAIN stalled after a few beats, then ACCUMULATE and DRAIN written before the drain FIFO empties");
+    restored_drain();
+    note("modes: LOAD left by a write of ACCUMULATE and restored by a write of LOAD before the change completes");
+    restored_load();
+
     note("modes: reload, then a stalled drain left by the AXI reset alone");
     load_pass(70, VAL_MIXED, "before the AXI reset");
     left_drain(1'b1);
@@ -1968,6 +2096,156 @@ module merrick_sau_tb;
     check_registers();
     drain_pass(1'b0, SINK_BURSTS, 50, "after the AXI reset");
     check_counts();
+  endtask
+
+  // Take a reset at a given core edge after an AXI write, with every port busy
+  task automatic reset_edge_trial(bit core, int offset, logic [11:0] write_addr, bit in_load);
+    int ids [$];
+    int writes_before;
+    int reads_before;
+    int late_id;
+    int lost;
+    logic [31:0] value;
+    longint start;
+    longint release_edge;
+    string what;
+    string register_name;
+    register_name = write_addr == REG_CTRL ? string'("CTRL") : string'("ERROR");
+    what = $sformatf("%s reset %0d core edges after an AXI write, writes to %s", core ? string'("core") : string'("AXI"), offset,
+                     register_name);
+
+    // give CTRL and ERROR values that the reset or the writes must change
+    if (in_load) begin
+      load_pct = 100;
+      push_random_beats(BEATS, VAL_MIXED);
+      reg_write(REG_CTRL, 32'h0000_0011);
+      start = cycle;
+      while (load_beat < 20) begin
+        @(negedge clk);
+        if (cycle - start > 1000) timeout("load progress");
+      end
+    end else begin
+      reg_write(REG_CTRL, 32'h0000_0010);
+    end
+    reg_read(12'h040, value);
+    lanes_random(IDX_UNIFORM, VAL_MIXED, 100, 100);
+
+    // Keep a write and a read presented in every AXI cycle. Every CTRL write sets CLEAR_ON_DRAIN, so a
+    // write lost to the reset shows in CTRL afterwards; CTRL itself is read once after the release.
+    axi_write_pipeline = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      if (write_addr == REG_CTRL) ids.push_back(tx_new(1'b1, REG_CTRL, {27'h1, 2'b00, in_load ? LOAD : ACCUMULATE}, 4'hF));
+      else ids.push_back(tx_new(1'b1, REG_ERROR, 32'h0000_0008, 4'hF));
+      ids.push_back(tx_new(1'b0, 12'(4 * (2 + i % 3)), 32'h0, 4'h0));
+    end
+
+    // drive the pin low so that edge 1 falls offset core edges after an accepted write
+    writes_before = early_writes;
+    reads_before = early_reads;
+    start = cycle;
+    while (!(axi_en_q && s_axi_awready && s_axi_awvalid && s_axi_wvalid) && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 400) timeout("an AXI write to be accepted before the reset");
+    end
+    tick(offset);
+    #(period_ns * 0.2);
+    if (core) rst_n = 1'b0;
+    else axi_rst_n = 1'b0;
+    if (core) reset_stats();
+
+    // Stop queueing at edge 5, so that at most one write is still presented when the reset ends
+    start = cycle;
+    while ((core ? core_low_run : axi_low_run) < 5 && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 100) timeout("edge 5 of the reset");
+    end
+    write_queue.delete();
+    if (!core) read_queue.delete();
+    tick(rand_range(RS_TEST, 4, 12));
+    release_reset(core);
+    release_edge = cycle + 1;
+
+    // every accepted access gets its response
+    start = cycle;
+    while ((w_current >= 0 || w_outstanding >= 0 || r_current >= 0 || r_outstanding >= 0 || read_queue.size() > 0)
+           && cycle - start < 400) @(negedge clk);
+    lost = 0;
+    late_id = -1;
+    foreach (ids[i]) begin
+      if (tx_accept_edge[ids[i]] >= 0 && tx_state[ids[i]] != TX_DONE) begin
+        lost++;
+        fail($sformatf("%s: %s of 0x%03h accepted at cycle %0d got no response", what, tx_strb[ids[i]] != 0 ? "write" : "read",
+                       tx_addr[ids[i]], tx_accept_edge[ids[i]]));
+      end
+      if (tx_strb[ids[i]] != 0 && tx_addr[ids[i]] == REG_CTRL && tx_accept_edge[ids[i]] >= release_edge) late_id = ids[i];
+    end
+    axi_write_pipeline = 1'b0;
+    if (late_id >= 0) note($sformatf("  %s: %0d writes and %0d reads taken at edges 1 to 4, a CTRL write taken %0d cycles after the release",
+                                     what, early_writes - writes_before, early_reads - reads_before, tx_accept_edge[late_id] - release_edge));
+    else note($sformatf("  %s: %0d writes and %0d reads taken at edges 1 to 4, no CTRL write taken after the release",
+                        what, early_writes - writes_before, early_reads - reads_before));
+
+    // CTRL holds its reset value unless a write was taken after the release
+    reg_read(REG_CTRL, value);
+    if (late_id < 0 && value != 32'h0) fail($sformatf("%s: CTRL reads %08h after the reset, expected 0", what, value));
+    if (late_id >= 0 && value != tx_wdata[late_id]) begin
+      fail($sformatf("%s: CTRL reads %08h, expected %08h from the write taken %0d cycles after the reset ended", what, value,
+                     tx_wdata[late_id], tx_accept_edge[late_id] - release_edge));
+
+      // Write the lost value again, before the fill ends, so that the rest of the run stays in step with the model
+      reg_write(REG_CTRL, tx_wdata[late_id]);
+    end
+
+    // the lanes reopen after the fill
+    if (core) begin
+      while (cycle - core_release_edge < FILL_CYCLES + 40) @(negedge clk);
+      if (ctrl_mode == ACCUMULATE && acc_first < 0) fail($sformatf("%s: lanes did not open after the fill", what));
+      if (acc_first >= 0 && acc_first - core_release_edge > FILL_CYCLES + 24)
+        fail($sformatf("%s: lanes opened %0d cycles after the reset ended", what, acc_first - core_release_edge));
+    end
+    lanes_off();
+    if (ctrl_mode != ACCUMULATE || ctrl_cod) set_mode(ACCUMULATE, 1'b0);
+    drop_load();
+    wait_lanes_idle();
+    check_registers();
+    clear_errors();
+  endtask
+
+  // Take the core reset alone with the lanes offering, then check that no pass restarts
+  task automatic core_reset_alone(string what);
+    logic [31:0] value;
+    longint start;
+    int valid_cycles;
+    int ready_cycles;
+    lanes_random(IDX_UNIFORM, VAL_MIXED, 100, 100);
+    assert_reset(1'b1);
+    tick(rand_range(RS_TEST, 6, 20));
+    reset_stats();
+    release_reset(1'b1);
+
+    // watch the stream port through the fill and well after it
+    valid_cycles = 0;
+    ready_cycles = 0;
+    start = cycle;
+    while (cycle - start < FILL_CYCLES + 300) begin
+      @(negedge clk);
+      if (sp_out_valid) valid_cycles++;
+      if (sp_in_ready) ready_cycles++;
+    end
+    if (valid_cycles > 0) fail($sformatf("sp_out_valid high in %0d cycles after the core reset alone from %s", valid_cycles, what));
+    if (ready_cycles > 0) fail($sformatf("sp_in_ready high in %0d cycles after the core reset alone from %s", ready_cycles, what));
+    note($sformatf("  sp_in_ready and sp_out_valid low for the %0d cycles after the core reset ended", cycle - core_release_edge));
+    if (acc_first < 0) fail($sformatf("lanes did not open after the core reset alone from %s", what));
+    else if (acc_first - core_release_edge > FILL_CYCLES + 24) fail($sformatf("lanes opened %0d cycles after the core reset alone from %s", acc_first - core_release_edge, what));
+    else note($sformatf("  lanes open %0d cycles after the reset ended, %0d updates accepted since", acc_first - core_release_edge, acc_total));
+    lanes_off();
+
+    // read CTRL directly, beside the register model
+    reg_read(REG_CTRL, value);
+    if (value != 32'h0) fail($sformatf("CTRL reads %08h after the core reset alone from %s, expected 0 (ACCUMULATE, CLEAR_ON_DRAIN and format bits clear)", value, what));
+    else note("  CTRL reads 00000000 after the reset");
+    wait_lanes_idle();
+    check_registers();
   endtask
 
   task automatic test_resets();
@@ -2032,31 +2310,42 @@ module merrick_sau_tb;
     check_registers();
     drain_pass(1'b0, SINK_RANDOM, 80, "after the core reset in ACCUMULATE");
 
-    // core reset in LOAD, beats held over the reset
-    note("resets: core reset alone in the middle of a LOAD pass");
+    // core reset alone from LOAD, beats still offered
+    note("resets: core reset alone in a LOAD pass, CTRL holding LOAD, CLEAR_ON_DRAIN and both format bits");
     load_pct = 100;
     push_random_beats(400, VAL_MIXED);
-    set_mode(LOAD, 1'b0);
+    reg_write(REG_CTRL, 32'h0000_0311);
     start = cycle;
     while (load_beat < 80) begin
       @(negedge clk);
       if (cycle - start > 2000) timeout("load progress");
     end
-    assert_reset(1'b1);
-    tick(rand_range(RS_TEST, 6, 20));
-    release_reset(1'b1);
-    start = cycle;
-    while (load_beat < BEATS) begin
-      @(negedge clk);
-      if (cycle - start > 2000) timeout("the LOAD pass after the core reset");
-    end
+    core_reset_alone("a LOAD pass");
     drop_load();
-    tick(10);
-    check_registers();
-    set_mode(ACCUMULATE, 1'b0);
+    drain_pass(1'b0, SINK_RANDOM, 80, "updates after the core reset in LOAD");
 
-    // core reset in DRAIN
-    note("resets: core reset alone in the middle of a DRAIN pass");
+    // core reset alone after a full drain, sink not ready
+    note("resets: core reset alone after a full drain with CTRL still DRAIN and the sink not ready");
+    lanes_random(IDX_UNIFORM, VAL_MIXED, 80, 80);
+    tick(200);
+    lanes_off();
+    wait_lanes_idle();
+    full = drain_passes_full;
+    sink_mode = SINK_ALWAYS;
+    set_mode(DRAIN, 1'b1);
+    start = cycle;
+    while (drain_passes_full == full) begin
+      @(negedge clk);
+      if (cycle - start > 2000) timeout("the full drain before the core reset");
+    end
+    sink_mode = SINK_STALL;
+    tick(20);
+    core_reset_alone("a finished DRAIN pass");
+    sink_mode = SINK_ALWAYS;
+    drain_pass(1'b0, SINK_RANDOM, 80, "updates after the core reset in a finished DRAIN");
+
+    // core reset alone in a drain stalled mid-pass
+    note("resets: core reset alone in a DRAIN pass cut short with the sink stalled");
     sink_mode = SINK_RANDOM;
     sink_pct = 80;
     set_mode(DRAIN, 1'b1);
@@ -2065,19 +2354,12 @@ module merrick_sau_tb;
       @(negedge clk);
       if (cycle - start > 2000) timeout("drain progress");
     end
-    assert_reset(1'b1);
-    tick(rand_range(RS_TEST, 6, 20));
+    sink_mode = SINK_STALL;
+    tick(20);
+    note($sformatf("  sink stalled after %0d beats", drain_delivered));
+    core_reset_alone("a stalled DRAIN pass");
     sink_mode = SINK_ALWAYS;
-    full = drain_passes_full;
-    release_reset(1'b1);
-    start = cycle;
-    while (drain_passes_full == full) begin
-      @(negedge clk);
-      if (cycle - start > 2000) timeout("the DRAIN pass after the core reset");
-    end
-    note($sformatf("  first beat after the reset delivered %0d cycles after it ended", drain_first_edge - core_release_edge));
-    set_mode(ACCUMULATE, 1'b0);
-    check_registers();
+    drain_pass(1'b0, SINK_RANDOM, 80, "updates after the core reset in a stalled DRAIN");
 
     // AXI reset alone in mid-traffic
     note("resets: AXI reset alone in mid-traffic with AXI accesses running");
@@ -2126,21 +2408,29 @@ module merrick_sau_tb;
     wait_lanes_idle();
     check_registers();
 
-    // +0.0 fill over a full image, then again with DRAIN held so that its pass reads the rows right after the fill
+    // resets taken at every position against the AXI edges
+    note("resets: core reset alone 0 to 7 core edges after an AXI write, a write and a read in every AXI cycle, lanes offering");
+    for (int offset = 0; offset < 8; offset++) begin
+      reset_edge_trial(1'b1, offset, REG_CTRL, 1'b0);
+      reset_edge_trial(1'b1, offset, REG_ERROR, 1'b0);
+    end
+    note("resets: the same in a LOAD pass with sp_in_valid high");
+    for (int offset = 0; offset < 4; offset++) reset_edge_trial(1'b1, offset, offset % 2 == 0 ? REG_ERROR : REG_CTRL, 1'b1);
+    note("resets: AXI reset alone 0 to 7 core edges after an AXI write, a write and a read in every AXI cycle");
+    for (int offset = 0; offset < 8; offset++) reset_edge_trial(1'b0, offset, offset % 2 == 0 ? REG_CTRL : REG_ERROR, 1'b0);
+
+    // Repeat the fill with a DRAIN write presented during the reset, so that its pass reads the rows right after the fill
     for (int pass = 1; pass <= 2; pass++) begin
-      note($sformatf("resets: core reset alone over 1,024 distinct non-zero words, CTRL holding %s", mode_name(pass == 1 ? ACCUMULATE : DRAIN)));
+      if (pass == 1) note("resets: core reset alone over 1,024 distinct non-zero words");
+      else note("resets: the same with a write of DRAIN presented during the core reset and accepted after it");
       for (int w = 0; w < WORDS; w++) plan_sum[w] = make_double(random_sign(), rand_range(RS_TEST, 0, 2046), {10'(w), 41'(rand64(RS_TEST)), 1'b1});
       load_plan();
       drain_pass(1'b0, SINK_ALWAYS, 100, "the non-zero image before the core reset");
       mismatches_seen = mismatches;
       full = drain_passes_full;
-      if (pass == 2) begin
-        sink_mode = SINK_STALL;
-        set_mode(DRAIN, 1'b0);
-        tick(20);
-      end
       assert_reset(1'b1);
       tick(rand_range(RS_TEST, 6, 40));
+      if (pass == 2) id = tx_new(1'b1, REG_CTRL, {30'h0, DRAIN}, 4'hF);
       sink_mode = SINK_ALWAYS;
       release_reset(1'b1);
       for (int w = 0; w < WORDS; w++) if (image[w] !== 64'h0) fail($sformatf("model word %0d not +0.0 after the core reset", w));
@@ -2154,6 +2444,13 @@ module merrick_sau_tb;
         note($sformatf("  INIT_DONE read %0d cycles after the core reset ended", cycle - core_release_edge));
         drain_pass(1'b0, SINK_RANDOM, 60, "every word after the +0.0 fill");
       end else begin
+        tx_wait(id);
+        note($sformatf("  DRAIN write accepted %0d cycles after the core reset ended", tx_accept_edge[id] - core_release_edge));
+        reg_read(REG_CTRL, value);
+        if (value[1:0] != DRAIN) begin
+          fail($sformatf("CTRL reads %08h after a write of DRAIN accepted %0d cycles after the core reset ended", value, tx_accept_edge[id] - core_release_edge));
+          reg_write(REG_CTRL, {30'h0, DRAIN});
+        end
         while (drain_passes_full == full) begin
           @(negedge clk);
           if (cycle - start > 2000) timeout("the DRAIN pass after the +0.0 fill");
@@ -2849,6 +3146,8 @@ module merrick_sau_tb;
     reg_read(REG_CTRL, value);
     wait_lanes_idle();
     check_registers();
+    note($sformatf("axi: %0d AXI output changes so far, each at an AXI edge taken as edge n+2 from axi_clk_en", axi_output_changes));
+    if (axi_output_changes == 0) fail("no AXI output changed, so the AXI edge check never ran");
     final_drain("axi");
   endtask
 
