@@ -1,12 +1,13 @@
 #!/bin/sh
 # Bank unit testbench
-# Usage: run_bank.sh [CB_ENTRIES] (default: the package value); SEED selects the random seed.
+# Usage: run_bank.sh [CB_ENTRIES] (default: the package value). SEED selects the random seed,
+# SAU_BANK_BUILD the build folder and SAU_BUILD_JOBS the build threads.
 set -eu
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 entries=${1:-}
 seed=${SEED:-1}
-build=/var/cache/merrick-sau/bank/build${entries:+_cb$entries}
+build=${SAU_BANK_BUILD:-/var/cache/merrick-sau/bank}/build${entries:+_cb$entries}
 
 mkdir -p "$build"
 
@@ -18,7 +19,7 @@ if [ -n "$entries" ]; then
 fi
 
 echo "building in $build"
-verilator --binary --timing --assert -j 0 -Wno-fatal \
+verilator --binary --timing --assert -j "${SAU_BUILD_JOBS:-0}" -Wno-fatal \
   --x-assign unique --x-initial unique \
   --top-module sau_bank_tb -Mdir "$build/obj" -y "$repo/rtl" \
   "$build/sau_pkg.sv" \

@@ -95,6 +95,11 @@ module sau_bank_tb;
   port_event_t expected_writes [$];
   port_event_t expected_drains [$];
 
+  // issue stage, per word in order of acceptance
+  logic [63:0] issue_value_expected [WORDS][$];
+  bit          issue_format_expected [WORDS][$];
+  int          issue_grant_tick [WORDS][$];
+
   // lane streams
   logic [7:0]  lane_word [2][$];
   logic [63:0] lane_value [2][$];
@@ -129,6 +134,11 @@ module sau_bank_tb;
   int          pairs_same_lane1_older;
   int          invalid_events;
   int          overflow_events;
+  bit          idle_format;
+  int          issues_checked;
+  int          issues_waited;
+  int          issue_wait_max;
+  int          format_pairs;
 
   // Check the grants against the landing slots
   always @(posedge clk) begin
@@ -280,6 +290,33 @@ module sau_bank_tb;
     endcase
   endtask
 
+  // Match an update in I with the oldest one accepted for its word
+  task automatic check_issue(input logic [7:0] word, input logic [63:0] value, input bit format);
+    logic [63:0] value_expected;
+    bit          format_expected;
+    int          waited;
+    if (issue_value_expected[word].size() == 0) begin
+      $error("tick %0d: word %0d issued with no update accepted for it", tick, word);
+      errors++;
+      return;
+    end
+    value_expected = issue_value_expected[word].pop_front();
+    format_expected = issue_format_expected[word].pop_front();
+    waited = tick - issue_grant_tick[word].pop_front() - 2;
+    issues_checked++;
+    if (waited > 0) begin
+      issues_waited++;
+    end
+    if (waited > issue_wait_max) begin
+      issue_wait_max = waited;
+    end
+    if (value !== value_expected || format !== format_expected) begin
+      $error("tick %0d: word %0d issued value %h format %0d, expected value %h format %0d", tick, word, value, format,
+             value_expected, format_expected);
+      errors++;
+    end
+  endtask
+
   // Check the outputs of this cycle
   task automatic monitor();
     port_event_t event_head;
@@ -289,6 +326,11 @@ module sau_bank_tb;
     read_history = {read_history[6:0], dut.u_fpadd.in_valid};
     if (phase == PHASE_IGNORE) begin
       return;
+    end
+
+    // Check each issued update against its own value and format bit
+    if (dut.u_front.issue_valid) begin
+      check_issue(dut.u_front.issue_word, dut.u_front.issue_value, dut.u_front.issue_format);
     end
 
     // Check busy against work still owed
@@ -385,10 +427,11 @@ module sau_bank_tb;
     upd1_older = $urandom_range(0, 1) == 1;
     upd0_word = 8'($urandom);
     upd0_value = {$urandom, $urandom};
-    upd0_format = $urandom_range(0, 1) == 1;
+    idle_format = !idle_format;
+    upd0_format = idle_format;
     upd1_word = 8'($urandom);
     upd1_value = {$urandom, $urandom};
-    upd1_format = $urandom_range(0, 1) == 1;
+    upd1_format = !idle_format;
     load_valid = 1'b0;
     load_word = 8'($urandom);
     load_data = {$urandom, $urandom};
@@ -405,6 +448,9 @@ module sau_bank_tb;
     pending_format[word].push_back(lane_format[lane][0]);
     pending_alone[word].push_back(alone);
     pending_count++;
+    issue_value_expected[word].push_back(lane_value[lane][0]);
+    issue_format_expected[word].push_back(lane_format[lane][0]);
+    issue_grant_tick[word].push_back(tick);
   endtask
 
   // Grant the lane heads against credits
@@ -446,6 +492,9 @@ module sau_bank_tb;
         upd1_value = lane_value[1][0];
         upd1_format = lane_format[1][0];
       end
+      if (grant0 && grant1 && upd0_format != upd1_format) begin
+        format_pairs++;
+      end
       if (grant0 && grant1 && upd0_word == upd1_word) begin
         pairs_same_lane0_older += int'(!upd1_older);
         pairs_same_lane1_older += int'(upd1_older);
@@ -476,6 +525,12 @@ module sau_bank_tb;
     lane_word[lane].push_back(word);
     lane_value[lane].push_back(value);
     lane_format[lane].push_back($urandom_range(0, 1) == 1);
+  endtask
+
+  task automatic queue_update_format(input int lane, input logic [7:0] word, input logic [63:0] value, input bit format);
+    lane_word[lane].push_back(word);
+    lane_value[lane].push_back(value);
+    lane_format[lane].push_back(format);
   endtask
 
   // Wait until the bank has nothing in flight
@@ -565,6 +620,9 @@ module sau_bank_tb;
       pending_tick[w].delete();
       pending_format[w].delete();
       pending_alone[w].delete();
+      issue_value_expected[w].delete();
+      issue_format_expected[w].delete();
+      issue_grant_tick[w].delete();
     end
     for (int lane = 0; lane < 2; lane++) begin
       lane_word[lane].delete();
@@ -612,6 +670,8 @@ module sau_bank_tb;
 
     tick = 0;
     errors = 0;
+    idle_format = 1'b0;
+    issues_checked = 0;
     latency_min = 1000;
     latency_max = 0;
     upd0_grant = 1'b0;
@@ -701,6 +761,40 @@ module sau_bank_tb;
     end
     run_lanes(100, 100, 0);
     wait_idle("ordering check");
+
+    $display("format bits: both lanes in one cycle with different bits");
+    format_pairs = 0;
+    for (int i = 0; i < 32; i++) begin
+      hot = 8'($urandom);
+      queue_update_format(0, hot, random_value(MIX_CLEAN), i[0]);
+      queue_update_format(1, (i % 4 < 2) ? hot : 8'($urandom), random_value(MIX_CLEAN), !i[0]);
+      run_lanes(100, 100, i % 3);
+      for (int j = 0; j < 12; j++) begin
+        next_cycle();
+      end
+    end
+    wait_idle("format pairs");
+    $display("  %0d of 32 pairs granted in one cycle with different format bits", format_pairs);
+    if (format_pairs != 32) begin
+      $error("only %0d of 32 pairs with different format bits were granted in one cycle", format_pairs);
+      errors++;
+    end
+
+    $display("format bits: hot word waiting in the window, idle format inputs toggling");
+    hot = 8'($urandom);
+    issues_waited = 0;
+    issue_wait_max = 0;
+    for (int i = 0; i < 48; i++) begin
+      queue_update(0, hot, random_value(MIX_CLEAN));
+      queue_update(1, hot, random_value(MIX_CLEAN));
+    end
+    run_lanes(100, 100, 0);
+    wait_idle("format, hot word");
+    $display("  %0d updates waited before issue, the longest %0d cycles", issues_waited, issue_wait_max);
+    if (issues_waited == 0) begin
+      $error("no update of the hot word waited in the window");
+      errors++;
+    end
 
     $display("four words, random rates (forwarding)");
     for (int k = 0; k < 4; k++) begin
@@ -815,9 +909,10 @@ module sau_bank_tb;
     $display("same-word pairs: %0d lane 0 older, %0d lane 1 older; %0d cycles with a slot waiting",
              pairs_same_lane0_older, pairs_same_lane1_older, slot_waits);
     $display("invalid results %0d, overflows %0d", invalid_events, overflow_events);
+    $display("%0d issued updates checked for value and format bit", issues_checked);
     if (forward_result == 0 || forward_held == 0 || pairs_same_lane0_older == 0
         || pairs_same_lane1_older == 0 || slot_waits == 0 || invalid_events == 0
-        || overflow_events == 0) begin
+        || overflow_events == 0 || issues_checked == 0) begin
       $error("a planned case was not reached");
       errors++;
     end
