@@ -527,8 +527,8 @@ module merrick_sau_tb;
     if (log_on) $display("LOG MODE %0d %0d %0d", cycle, ctrl_mode, ctrl_cod);
   endfunction
 
-  // CTRL returns to its reset value once the logic is in reset, at edge 5; an AXI write accepted
-  // at edges 1 to 4 takes effect first
+  // Return CTRL to its reset value from edge 5, when the logic is in reset. An AXI write taken at
+  // edges 1 to 4 acts before that.
   function automatic void reset_core_model();
     for (int w = 0; w < WORDS; w++) image[w] = 64'h0;
     exp_err = 4'b0000;
@@ -1937,7 +1937,7 @@ module merrick_sau_tb;
     reg_read(REG_STATUS, value);
     if (value[7]) fail("STATUS.DRAIN_DONE set by a drain pass cut short by a write of ACCUMULATE");
 
-    // the second pass delivers all 256 beats from beat 0
+    // check the second pass
     sink_mode = SINK_RANDOM;
     sink_pct = 80;
     start = cycle;
@@ -1986,7 +1986,7 @@ module merrick_sau_tb;
     end
     note("  new pass accepted 256 beats from beat 0");
 
-    // more beats stay offered and must not be taken
+    // offer more beats, which must not be taken
     tick(100);
     reg_read(REG_STATUS, value);
     if (!value[6]) fail("STATUS.LOAD_DONE clear after the restored LOAD pass");
@@ -2131,7 +2131,7 @@ module merrick_sau_tb;
     lanes_random(IDX_UNIFORM, VAL_MIXED, 100, 100);
 
     // Keep a write and a read presented in every AXI cycle. Every CTRL write sets CLEAR_ON_DRAIN, so a
-    // write lost to the reset shows in CTRL afterwards; CTRL itself is read once after the release.
+    // write lost to the reset shows in CTRL afterwards. CTRL itself is read once, after the release.
     axi_write_pipeline = 1'b1;
     for (int i = 0; i < 10; i++) begin
       if (write_addr == REG_CTRL) ids.push_back(tx_new(1'b1, REG_CTRL, {27'h1, 2'b00, in_load ? LOAD : ACCUMULATE}, 4'hF));
@@ -2165,7 +2165,7 @@ module merrick_sau_tb;
     release_reset(core);
     release_edge = cycle + 1;
 
-    // every accepted access gets its response
+    // check that every accepted access gets its response
     start = cycle;
     while ((w_current >= 0 || w_outstanding >= 0 || r_current >= 0 || r_outstanding >= 0 || read_queue.size() > 0)
            && cycle - start < 400) @(negedge clk);
@@ -2185,7 +2185,7 @@ module merrick_sau_tb;
     else note($sformatf("  %s: %0d writes and %0d reads taken at edges 1 to 4, no CTRL write taken after the release",
                         what, early_writes - writes_before, early_reads - reads_before));
 
-    // CTRL holds its reset value unless a write was taken after the release
+    // check CTRL, which holds its reset value unless a write was taken after the release
     reg_read(REG_CTRL, value);
     if (late_id < 0 && value != 32'h0) fail($sformatf("%s: CTRL reads %08h after the reset, expected 0", what, value));
     if (late_id >= 0 && value != tx_wdata[late_id]) begin
@@ -2196,7 +2196,7 @@ module merrick_sau_tb;
       reg_write(REG_CTRL, tx_wdata[late_id]);
     end
 
-    // the lanes reopen after the fill
+    // check the lanes after the fill
     if (core) begin
       while (cycle - core_release_edge < FILL_CYCLES + 40) @(negedge clk);
       if (ctrl_mode == ACCUMULATE && acc_first < 0) fail($sformatf("%s: lanes did not open after the fill", what));
@@ -2408,7 +2408,7 @@ module merrick_sau_tb;
     wait_lanes_idle();
     check_registers();
 
-    // resets taken at every position against the AXI edges
+    // sweep both resets across the AXI edges
     note("resets: core reset alone 0 to 7 core edges after an AXI write, a write and a read in every AXI cycle, lanes offering");
     for (int offset = 0; offset < 8; offset++) begin
       reset_edge_trial(1'b1, offset, REG_CTRL, 1'b0);
