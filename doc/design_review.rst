@@ -101,3 +101,62 @@ architecture are reviewed the same way and added here.
      - low
      - The drain FIFO has room for every read in flight.
      - ``test=workload`` (the ``drain_cycles`` figure)
+
+Second review
+-------------
+
+A second review read the plan and the requirements again, after the first synthesis. Each of its cases
+held for the plan as written. The table gives what the design does now and the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1, the AXI edge that ``axi_clk_en`` marks is not stated
+     - ``axi_clk_en`` is high between core edges n and n+1. An interconnect that takes it as an enable
+       for edge n+1 runs in antiphase with the unit, whose gate passes edge n+2 after the enable register.
+       Its outputs then settle 50 ps before the unit captures them, less than the 80 ps uncertainty.
+     - medium
+     - The interface page states that ``axi_clk`` rises at edge n+2 and that the master and interconnect
+       use that edge, to which the 1.2 ns budgets refer. The design already gated edge n+2.
+     - The testbench derives its own AXI edges from ``axi_clk_en`` by this rule and fails when an AXI
+       output moves at another edge (every run)
+   * - R2-2, a core reset alone restarts a finished drain
+     - After a full drain ``CTRL`` still holds DRAIN, and the core alone is reset. After the fill the
+       core starts a new pass with no transfer programmed at the sink. A later write of ACCUMULATE then
+       waits for a drain FIFO that never empties, and the lanes stay closed.
+     - high
+     - A core reset alone also returns ``CTRL`` to its reset value, through the stretched bank reset,
+       so no LOAD or DRAIN pass restarts after the fill.
+     - ``test=resets`` (core reset alone from LOAD and from DRAIN)
+   * - R2-3, ports accept transfers in the first cycles of a reset
+     - With the ready registers and the logic behind them reset at the same edge, a lane handshake at
+       that edge is taken while the skid discards it. An AXI write accepted at the next AXI edge after
+       the core entered reset is lost, although the master gets OKAY.
+     - high
+     - Already in the design: ready registers and the AXI slave see the synchronizer's output, and the
+       logic behind them a copy two registers later, so no port takes a transfer from edge 5 of a reset
+       on, and an AXI write accepted before that takes effect first.
+     - ``test=resets`` (requests at every port around each reset's assertion, at both AXI phases)
+   * - R2-4, the point where an update takes its format bit is undefined
+     - Lane 0 sends a binary64 stream to one word, and up to eight updates wait in the skid and window
+       when software sets lane 0 to binary32. Taken at the grant or at I, the bit adds most of them in
+       the wrong format. Two lanes of different formats can also enter one bank in one cycle.
+     - medium
+     - Already in the design: the bit is taken at the handshake and carried with the update, and the
+       bank has one format input per lane. The final revision's adder, which reads it, is not built yet.
+     - Format check in ``tb/unit/sau_bank_tb.sv``; the top-level run of the final revision is in the
+       test plan of the specification
+   * - R2-5, a mode written away and back during a change is undefined
+     - DRAIN with clear is stalled with rows 0 to 5 read, and software writes ACCUMULATE and then DRAIN.
+       The unit may resume at row 6 (256 beats) or end the pass and start again (6 + 256 beats, with
+       zeros for rows 0 to 5).
+     - medium
+     - The interface page states that each write that changes the mode ends the running operation, and
+       that the mode in ``CTRL`` when it has finished starts from beat 0. The design already did this.
+     - ``test=modes`` (DRAIN and LOAD written away and back before the change completes)

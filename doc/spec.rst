@@ -336,7 +336,9 @@ share one phase.
    Pin              Synchronizer        Clock         Acts on
    ===============  ==================  ============  ==================================================
    ``rst_n``        ``sau_reset_sync``  ``clk``       Core registers, and the bank ``rst`` port through
-                                                      one more register at the top and one in the bank
+                                                      one more register at the top and one in the bank.
+                                                      ``CTRL``, through the bank reset, which lasts at
+                                                      least four core cycles
    ``axi_rst_n``    ``sau_reset_sync``  ``axi_clk``   AXI slave and ``CTRL``
    ``axi_rst_n``    ``sau_reset_sync``  ``clk``       The core's copy, which holds the mode at
                                                       ACCUMULATE
@@ -517,8 +519,10 @@ Final revision
 
 In the final revision ``CTRL.FORMAT0`` and ``CTRL.FORMAT1`` select packed dual binary32 for the updates of
 lane 0 and lane 1. In the base revision both bits read as zero and writes to them are ignored. An update
-carries its lane's format bit from acceptance through the grant to the bank. There the bit is registered at
-I with the word, so the R stage gains no multiplexer level and the format takes effect in E1.
+takes its lane's format bit at the port handshake and carries it through the skid, the grant, the landing
+slot and the window. Each lane has its own format input at the bank, so two lanes with different formats can
+enter one bank in the same cycle. The bit is registered at I with the word, so the R stage gains no
+multiplexer level and the format takes effect in E1.
 
 With the format bit set, ``sau_fpadd`` adds the low halves (bits 31:0) and the high halves (bits 63:32) as
 two separate binary32 sums, with the rounding, subnormal and NaN rules of binary64. A NaN result in a half is
@@ -551,17 +555,23 @@ page, independently of the RTL, and compares the drained beats with the referenc
                        credit, and same-cycle pairs to one word.
    ``test=hotword``    One word hit from one lane and from both lanes, and the chain limit.
    ``test=modes``      Mode changes with traffic in flight, drains left by a mode write and by the
-                       AXI reset alone with a stalled sink, and a LOAD left early.
+                       AXI reset alone with a stalled sink, a LOAD left early, and a DRAIN or LOAD
+                       written away and back before the change completes.
    ``test=resets``     Each reset alone in mid-traffic, an access in the first cycle after each
                        reset ends, the AXI phase starting late, and the +0.0 fill of every word.
+                       The core reset alone from LOAD and from DRAIN, and requests at every port in
+                       the cycles around each reset's assertion, at both AXI phases.
    ``test=fp``         Binary64 special values and targeted additions through the unit.
    ``test=axi``        Every register, unmapped offsets, partial strobes, W1C races and a read and
                        a write in the same cycle.
    ``test=random``     Long mixed random traffic in every mode, two seeds.
    ==================  ========================================================================
 
-The bank's unit bench (``tb/unit/sau_bank_tb.sv``) asserts the nine-cycle latency without contention and
-that no landing slot is written while full. Two Murphi models check the protocol at the smallest size at
+The bank's unit bench (``tb/unit/sau_bank_tb.sv``) asserts the nine-cycle latency without contention,
+that no landing slot is written while full, and that every update reaches I with the format bit of its own
+lane at acceptance. The final revision adds a top-level run in which lane 0 sends a binary64 stream to one
+word and ``CTRL.FORMAT0`` is set while its updates still wait, and each waiting update must be added in the
+format with which it was accepted. Two Murphi models check the protocol at the smallest size at
 which requests collide. ``model/murphi/sau_messages.m`` models grants, credits and landing slots as
 messages and checks order, credit count and deadlock, with any unexpected message an error.
 ``model/murphi/sau_pipeline.m`` steps the bank pipeline cycle by cycle with its window, hazard table and the

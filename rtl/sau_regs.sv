@@ -111,7 +111,9 @@ module sau_regs (
   logic        steady;
 
   // decode AXI requests
-  assign axi_blocked = axi_rst_next | rst_pending;
+  // Hold the AXI port closed until the bank reset, which resets CTRL, has ended, so that no
+  // write accepted after the core reset is lost to it.
+  assign axi_blocked = axi_rst_next | rst_pending | rst | bank_rst;
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
   assign s_axi_arready = read_ready;
