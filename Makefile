@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff-runs
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: help test ci bench bench-cb2 mutants unit early picture signoff signoff-flow bank-views-placed top-place-early handoff
+.PHONY: help test ci bench bench-cb2 mutants unit early picture signoff signoff-flow bank-views-placed top-place-early handoff bump-points
 
 help:
 	@echo "make test           CI checks: lock, design, bench, mutants, unit benches, bank placement, early sign-off"
@@ -105,3 +105,10 @@ picture: $(BUILD)/merrick_sau/3_2_place.odb $(BUILD)/sau_bank/3_2_place.odb
 	TOP_DB=$(BUILD)/merrick_sau/3_2_place.odb BANK_DB=$(BUILD)/sau_bank/3_2_place.odb SHAPES=$(BUILD)/layout-shapes.txt \
 	  openroad -exit -no_init scripts/layout_shapes.tcl
 	klayout -zz -r scripts/layout_png.py -rd shapes=$(BUILD)/layout-shapes.txt -rd png=$(BUILD)/layout-top-placed.png -rd size=420
+
+# Supply feed points of the top for sign-off's drop analysis, from the top's grid; copy the printed
+# lines into the [power] table of signoff/merrick_sau.toml when the grid changes
+bump-points: $(BUILD)/merrick_sau/2_4_pdn.odb scripts/bump_points.tcl
+	TOP_DB=$(BUILD)/merrick_sau/2_4_pdn.odb POINTS=$(BUILD)/merrick_sau/bump_points.toml \
+	  openroad -exit -no_init scripts/bump_points.tcl
+	cat $(BUILD)/merrick_sau/bump_points.toml
