@@ -112,7 +112,7 @@ Pins
    * - M9
      - ``VDD``, ``VSS``
      -
-     - Feed points at the bump pitch
+     - Straps over the whole die, fed at the bumps
 
 The west edge is the long one and faces the stream register file. Signal pins use M1 to M7 only.
 No signal can cross the unit, because it uses M1 to M7 over its whole area and M8 and M9 carry its power
@@ -121,9 +121,11 @@ mesh.
 Power
 -----
 
-The unit's power mesh is on M8 and M9 across its whole area, and you connect the chip's supply to its M9
-feed points, which sit at the bump pitch. Inside, each bank brings its supply up to M7, where the unit's M8
-straps reach it.
+The unit's power mesh is on M8 and M9 across its whole area, with 1.6 um straps of alternating rails at a
+2.7 um step on both layers. You connect the chip's supply to its M9 straps through bumps of 16 um on a
+25 um grid centred on the die, alternating VDD and VSS, so that each rail's bumps are 50 um apart along x
+and y (4 by 6 bumps). The unit's drop is measured from these feed points (``make bump-points`` writes them).
+Inside, each bank brings its supply up to M7, where the unit's M8 straps reach it.
 
 The unit holds its static IR drop within 2% per rail, measured from its M9 feed points, with each of its
 eight SRAMs taken at 2 mW. This share is split into 0.8% inside a bank and 1.2% at the unit's top level.

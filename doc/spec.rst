@@ -447,8 +447,10 @@ SRAM 0 on M6, the only horizontal signal layer above them.
 Power grid
 ----------
 
-Signals use M1 to M7 at both levels. M8 and M9 carry the top's power mesh, which is fed at bump-pitch
-points on M9. A bank brings its supply pins up to M7, where the top's M8 straps reach them.
+Signals use M1 to M7 at both levels. M8 and M9 carry the top's power mesh, with 1.6 um straps of
+alternating rails at a 2.7 um step, the closest that the spacing rules allow. The mesh is fed at 16 um bumps
+on a 25 um grid of alternating rails, so each rail's bumps are 50 um apart. A bank brings its supply pins
+up to M7, where the top's M8 straps reach them.
 
 Static IR drop must stay within 2% per rail, with each SRAM taken at 2 mW (16 mW in all). Because the
 drops of the two levels add, the budget is split into 0.8% inside a bank and 1.2% at the top.
