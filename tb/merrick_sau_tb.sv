@@ -1995,12 +1995,63 @@ module merrick_sau_tb;
     drain_pass(1'b0, SINK_RANDOM, 70, "after the restored LOAD pass");
   endtask
 
+  // Time the opening of LOAD after one update on each lane and bank, with the write of LOAD
+  // landing while the update is still in the bank. Without contention every update reaches its
+  // SRAM write nine cycles after it enters the skid, from either landing slot, so the port must
+  // open the same number of cycles after the acceptance in all eight cases.
+  task automatic opening_after_update();
+    longint delay [2][4];
+    longint start;
+    int tag;
+    int id;
+    logic [9:0] word;
+    lanes_queue(100, 100);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        word = {8'(70 + 2 * bank + lane), 2'(bank)};
+        tag = new_tag();
+        push_update(lane, word, ONE, tag, 0);
+        id = tx_new(1'b1, REG_CTRL, {30'h0, LOAD}, 4'hF);
+        start = cycle;
+        while (!sp_in_ready && stall_reason == "") begin
+          @(negedge clk);
+          if (cycle - start > 400) timeout("LOAD to open after one update");
+        end
+        delay[lane][bank] = cycle - tag_edge[tag];
+        if (tag_edge[tag] < 0 || tag_edge[tag] > tx_accept_edge[id])
+          fail($sformatf("update on lane %0d to bank %0d was not accepted before the write of LOAD", lane, bank));
+        else if (delay[lane][bank] < 10)
+          fail($sformatf("LOAD opened %0d cycles after an update on lane %0d to bank %0d, before its SRAM write",
+                         delay[lane][bank], lane, bank));
+        tx_wait(id);
+        set_mode(ACCUMULATE, 1'b0);
+        tick(40);
+      end
+    end
+
+    // compare every case with lane 0 on bank 0
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (delay[lane][bank] != delay[0][0])
+          fail($sformatf("LOAD opened %0d cycles after one update on lane %0d to bank %0d, but %0d cycles after one on lane 0 to bank 0",
+                         delay[lane][bank], lane, bank, delay[0][0]));
+      end
+    end
+    note($sformatf("  LOAD opened %0d cycles after the acceptance of one update, lanes 0/1 on banks 0 to 3: %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
+                   delay[0][0], delay[0][0], delay[1][0], delay[0][1], delay[1][1], delay[0][2], delay[1][2], delay[0][3], delay[1][3]));
+    lanes_off();
+  endtask
+
   task automatic test_modes();
     logic [31:0] status;
     longint start;
     int stop_at;
     int ended;
     power_on(1'b0);
+
+    note("modes: LOAD written while one update is in the bank, each lane on each bank");
+    opening_after_update();
+    check_registers();
 
     note("modes: LOAD left early after a random number of beats");
     load_pct = 60;
