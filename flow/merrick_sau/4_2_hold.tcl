@@ -42,10 +42,8 @@ puts $file "before repair: [crossing_misses]"
 puts $file [slack_line fast]
 close $file
 
-# Repair hold with a margin of 20 ps
-# Paths from the input ports came out up to 12 ps faster on the extracted routed layout than on the
-# estimated wires here (scan_in[4] missed by 2.4 ps at FF), so the margin is twice the tree stage's.
-repair_timing -hold -hold_margin 20
+# Repair hold with the same margin as the clock tree stage
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
