@@ -34,9 +34,9 @@ mutants:
 
 # the bank at the chosen CB_ENTRIES and at 2 (DR-2)
 unit:
-	bash tb/unit/run_fpadd.sh
-	bash tb/unit/run_bank.sh
-	bash tb/unit/run_bank.sh 2
+	FPADD_BUILD=$(abspath $(BUILD))/unit/fpadd bash tb/unit/run_fpadd.sh
+	SAU_BANK_BUILD=$(abspath $(BUILD))/unit/bank bash tb/unit/run_bank.sh
+	SAU_BANK_BUILD=$(abspath $(BUILD))/unit/bank bash tb/unit/run_bank.sh 2
 	$(PYTHON) model/sau_ref.py --selftest
 
 # the whole top bench at CB_ENTRIES 2, the bottom of the accepted range; outside CI, since its

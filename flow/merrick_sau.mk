@@ -46,7 +46,7 @@ top-place: $(TOP_DIR)/3_2_place.odb
 top-scan: $(TOP_DIR)/3_3_scan_stitch.odb
 top-cts: $(TOP_DIR)/4_2_hold.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
-top-route: $(TOP_DIR)/5_3_fill.odb
+top-route: $(TOP_DIR)/5_5_eco.odb
 top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # Rewrite a stamp only when the hashes of its inputs or the settings change, so that a touched
@@ -94,7 +94,9 @@ $(eval $(call top_stage,4_2_hold,4_1_cts.odb,$(TOP_TIMED)))
 $(eval $(call top_stage,5_1_grt,4_2_hold.odb,$(TOP_TIMED)))
 $(eval $(call top_stage,5_2_drt,5_1_grt.odb))
 $(eval $(call top_stage,5_3_fill,5_2_drt.odb))
-$(eval $(call top_stage,6_final,5_3_fill.odb,$(TOP_TIMED) $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/scan_chains.tcl))
+$(eval $(call top_stage,5_4_rcx,5_3_fill.odb))
+$(eval $(call top_stage,5_5_eco,5_4_rcx.odb,$(TOP_TIMED)))
+$(eval $(call top_stage,6_final,5_5_eco.odb,$(TOP_TIMED) $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/scan_chains.tcl))
 
 # Time the final layout one corner at a time, as sign-off does
 .PHONY: top-reports

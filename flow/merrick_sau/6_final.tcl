@@ -1,7 +1,7 @@
 # Top final database and reports
 
 set build $::env(TOP_DIR)
-read_db $build/5_3_fill.odb
+read_db $build/5_5_eco.odb
 source flow/merrick_sau/corners.tcl
 source flow/merrick_sau/clock_groups.tcl
 source flow/merrick_sau/scan_chains.tcl
