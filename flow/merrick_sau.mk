@@ -2,7 +2,8 @@
 
 BUILD ?= build
 BANK_VIEWS ?= $(BUILD)/sau_bank
-NUM_CORES ?= 4
+# Thread count of every top stage; runs repeat exactly only at a fixed count
+TOP_CORES ?= 8
 REV ?= base
 
 TOP_DIR := $(abspath $(BUILD))/merrick_sau
@@ -18,14 +19,14 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_DIR)/orfs \
   BANK_VIEWS=$(TOP_BANK_VIEWS) \
   REV=$(REV) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/merrick_sau/base
 TOP_REPORTS = $(TOP_DIR)/orfs/reports/asap7/merrick_sau/base
 
 # Later stages run in OpenROAD, one session each, from the project's root
 TOP_OPENROAD = TOP_DIR=$(TOP_DIR) PLATFORM_DIR=$(TOP_PLATFORM) BANK_VIEWS=$(TOP_BANK_VIEWS) \
-  openroad -exit -no_init -threads $(NUM_CORES)
+  openroad -exit -no_init -threads $(TOP_CORES)
 
 # Stage inputs, followed by content
 TOP_RTL = $(addprefix rtl/,$(shell grep -o '[a-z0-9_]*\.sv' $(TOP_FLOW)/config.mk))

@@ -1,7 +1,8 @@
 # Bank partition flow
 
 BUILD ?= build
-NUM_CORES ?= 4
+# Thread count of every bank stage; runs repeat exactly only at a fixed count
+BANK_CORES ?= 4
 
 BANK_DIR := $(BUILD)/sau_bank
 BANK_FLOW := flow/sau_bank
@@ -13,14 +14,14 @@ BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(BANK_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(BANK_DIR))/orfs \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(BANK_CORES) \
   DONT_USE_CELLS='$(BANK_DONT_USE)'
 BANK_RESULTS = $(BANK_DIR)/orfs/results/asap7/sau_bank/base
 BANK_REPORTS = $(BANK_DIR)/orfs/reports/asap7/sau_bank/base
 
 # Later stages run in OpenROAD, one session each
 BANK_OPENROAD = BANK_DIR=$(abspath $(BANK_DIR)) PLATFORM_DIR=$(BANK_PLATFORM) \
-  openroad -exit -no_init -threads $(NUM_CORES)
+  openroad -exit -no_init -threads $(BANK_CORES)
 
 # Committed inputs, whose content starts a stage
 BANK_RTL := $(addprefix rtl/,$(shell grep -o '[a-z0-9_]*\.sv' $(BANK_FLOW)/config.mk))
