@@ -1,4 +1,24 @@
 name,figure,value
+merrick_sau-base,bench_drain_cycles,256
+merrick_sau-base,bench_idle_end_ns,7798.75
+merrick_sau-base,bench_idle_start_ns,5298.75
+merrick_sau-base,bench_load_end_ns,5218.12
+merrick_sau-base,bench_load_start_ns,216.875
+merrick_sau-base,bench_peak_updates_per_cycle,2
+merrick_sau-base,bench_sustained_updates_per_cycle,2
+merrick_sau-base,cell_area_um2,1336.91
+merrick_sau-base,core_area_um2,16587.2
+merrick_sau-base,die_area_um2,17157.8
+merrick_sau-base,excepted_endpoints,12
+merrick_sau-base,exceptions,6
+merrick_sau-base,hold_slack_ns,0.003578
+merrick_sau-base,max_delays_ns,11.25
+merrick_sau-base,period_ns,1.25
+merrick_sau-base,power_mw,52.7146
+merrick_sau-base,setup_slack_ns,0.042335
+merrick_sau-base,synth_cells,5222
+merrick_sau-base,timed_endpoints,11240
+merrick_sau-base,wire_length_um,77243.6
 sau_bank-base,bench_drain_cycles,256
 sau_bank-base,bench_idle_end_ns,7798.75
 sau_bank-base,bench_idle_start_ns,5298.75
