@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff-runs
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: help test ci bench bench-cb2 mutants unit early picture signoff signoff-flow bank-views-placed top-place-early handoff bump-points
+.PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed signoff signoff-flow bank-views-placed top-place-early handoff bump-points
 
 help:
 	@echo "make test           CI checks: lock, design, bench, mutants, unit benches, bank placement, early sign-off"
@@ -112,3 +112,10 @@ bump-points: $(BUILD)/merrick_sau/2_4_pdn.odb scripts/bump_points.tcl
 	TOP_DB=$(BUILD)/merrick_sau/2_4_pdn.odb POINTS=$(BUILD)/merrick_sau/bump_points.toml \
 	  openroad -exit -no_init scripts/bump_points.tcl
 	cat $(BUILD)/merrick_sau/bump_points.toml
+
+# routed pictures of both levels, M2 to M7
+picture-routed: $(BUILD)/merrick_sau/6_final.gds $(BUILD)/sau_bank/6_final.gds
+	klayout -zz -r scripts/gds_png.py -rd gds=$(BUILD)/merrick_sau/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(BUILD)/layout-top-routed.png -rd size=360
+	klayout -zz -r scripts/gds_png.py -rd gds=$(BUILD)/sau_bank/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(BUILD)/layout-bank-routed.png -rd size=480

@@ -45,8 +45,35 @@ Each new check was seen to fail once on a bad input. With the bench's own AXI ed
 every run failed (``an AXI output changed at a core edge that is not an AXI edge``). With lane 1's
 expected format bit inverted, the bank bench failed at once.
 
-After the fix, ``make mutants`` gives 26 of 30 and 17 of 20 at the top and 30 of 30 and 18 of 20 in the
-bank. Lines and branches are covered at 100% at both levels.
+After the fix, ``make mutants`` gave 26 of 30 and 17 of 20 at the top and 30 of 30 and 18 of 20 in the
+bank. Two survivors made a lone update from lane 1 wait one cycle longer in the bank (slot 1 could not issue
+from its landing slot). ``test=modes`` now sends one update on each lane to each bank together with a write
+of LOAD and requires the same delay from acceptance to ``sp_in_ready`` in all eight cases, since every update
+without contention takes nine cycles to its SRAM write::
+
+    ERROR cycle 711: LOAD opened 18 cycles after one update on lane 1 to bank 0, but 17 cycles after one on lane 0 to bank 0
+
+With it the top catches 26 of 30 and 18 of 20, and the bank 30 of 30 and 19 of 20. Lines and branches are
+covered at 100% at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes at the ports
+   * - ``sau_xbar.sv`` bank clock enable stuck at 1, ``sau_stream_port.sv`` bank activity in DRAIN,
+       ``sau_clock_gate.sv`` test enable inverted at bank gate 2
+     - clock power only: an idle bank is clocked, and its state does not change
+   * - ``sau_xbar.sv`` credit term of the bank clock enable stuck at 0
+     - nothing: the lane request and the bank's busy flag cover it (traced over three runs, no difference)
+   * - ``sau_bank_store.sv`` bit 1 of the fill row's next value inverted
+     - nothing: the fill visits all 128 rows in another order and ends on the same cycle
+   * - ``sau_lane_in.sv`` lane 1 empty flag stuck at 1
+     - nothing: an update left in lane 1's skid is granted at once and breaks the quiet cycles that a mode
+       change waits for (traced over three runs, no difference)
+   * - ``sau_hazard.sv`` held register left out of the bank's busy flag (bank level)
+     - a new mode's port opens one cycle earlier, after the update is written; the specification does not
+       fix that delay, so the bench does not pin it
 
 Not checked: the bench resets its AXI master with ``axi_rst_n``, so that only accesses accepted before edge
 1 of an AXI reset are checked for a response. In the restored LOAD case, the two writes are accepted four

@@ -87,3 +87,33 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - 1,523.0 cells, 2,983.9 core
      - 2026-12-19-bank-signoff.rst
+   * - Bank rebuilt for the top (SIGNOFF PASS, figures as recorded)
+     - sau_bank
+     - GDS, full sign-off
+     - +9.4
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0 (router 0)
+     - 1,523.0 cells, 2,983.9 core
+     - 2026-12-20-top-signoff.rst
+   * - Top back end, first complete run
+     - merrick_sau
+     - GDS, full sign-off
+     - +43.6
+     - 0
+     - -2.4 (FF)
+     - 0
+     - 0 (router 0)
+     - 1,334.2 cells, 16,587.2 core
+     - 2026-12-20-top-signoff.rst
+   * - Top after the hold ECO, recorded run (SIGNOFF PASS)
+     - merrick_sau
+     - GDS, full sign-off
+     - +42.3
+     - 0
+     - +3.6 (FF, shift)
+     - 0
+     - 0 (router 0)
+     - 1,336.9 cells, 16,587.2 core
+     - 2026-12-20-top-signoff.rst

@@ -14,30 +14,33 @@ plan in `doc/design_review.rst` and the notes for chip integration in `doc/integ
 
 ## Status
 
-The design is **not signed off**. Both levels of the base revision have been placed by the CI flow. The bank
-has been taken to a routed database and GDS, and `signoff run signoff/sau_bank.toml` gives **SIGNOFF PASS**
-for the bank level alone (runs/2026-12-19-bank-signoff.rst, recorded in runs/signoff.csv). The top level's
-back-end stages are in the repository, but no top-level GDS or full top-level run is on record yet. The RTL
-is not frozen.
+Both levels of the base revision are routed to GDS, and `signoff` gives **SIGNOFF PASS** at each level:
+`sau_bank-base` (runs/2026-12-19-bank-signoff.rst, reproduced in runs/2026-12-20-top-signoff.rst) and
+`merrick_sau-base` (runs/2026-12-20-top-signoff.rst), both recorded in runs/signoff.csv. The project's own
+layout checks pass on the same databases. The final revision (packed dual binary32) is not built, so the
+design as a whole is not yet signed off. Routed pictures of both levels are in runs/.
+
+**RTL freeze.** The RTL of the base revision is frozen as of the recorded top-level run. A later change to
+it comes as an ECO: a patch in eco/ that make applies to a copy, with its own sign-off configuration.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps (routed, extracted, sign-off); top +114.6 ps (placed, ideal clock) | runs/2026-12-19-bank-signoff.rst, runs/2026-12-19-placement.rst |
-| AXI clock, 80 ps uncertainty | 2.5 ns | top +682.3 ps (placed, ideal clock) | runs/2026-12-19-placement.rst |
-| Hold, 10 ps, SS and FF | met | bank +11.9 ps at FF (routed); top not routed | runs/2026-12-19-bank-signoff.rst |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps (sign-off); flat over both levels +21.8 ps | runs/2026-12-20-top-signoff.rst |
+| AXI clock, 80 ps uncertainty | 2.5 ns | within the top's worst setup slack of +42.3 ps, which covers both clocks (sign-off) | runs/2026-12-20-top-signoff.rst |
+| Hold, 10 ps, SS and FF | met | bank +11.9 ps; top +9.2 ps func, +3.6 ps shift (FF); flat +9.2 ps | runs/2026-12-20-top-signoff.rst |
 | Sustained updates per cycle, uniform random indices | at least 1.8 | 2.000 | bench `test=workload`, `make bench` |
 | Peak updates per cycle | 2.0 | 2.000 | bench `test=peak` |
 | Full drain | 256 cycles | 256 | bench `test=drain` |
 | Cells, all levels | about 48,000 | 44,865 at first synthesis (CB_ENTRIES 6) | runs/2026-12-19-first-synthesis.rst |
-| Utilization, base | 51% | 51.09% (synthesized cells and SRAMs over the top's core); 54.47% placed | `make utilization` |
-| Aspect | at most 1.5 | 1.44 (die 109.188 x 157.14 um) | flow/outline.tcl |
+| Utilization, base | 51% | 51.09% (synthesized cells and SRAMs over the top's core) | `make utilization` |
+| Aspect | at most 1.5 | 1.44 (die 109.188 x 157.14 um, core 107.028 x 154.98 um) | flow/outline.tcl |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `make vt-share` |
-| Clock skew, flat over both levels | within 80 ps | 51.7 ps SS, 32.6 ps FF (clock-tree databases, estimated wires); bank alone 22.9 ps (sign-off) | `make skew STAGE=4_1_cts` |
-| Idle power / full load, standard cells | at most 15% | 3.36% (clock-tree databases, estimated wires) | `make idle-power STAGE=4_1_cts` |
-| Static IR drop | 0.8% bank, 1.2% top | bank 0.54%; top not measured | runs/2026-12-19-bank-signoff.rst |
-| Router and DRC violations | 0 | bank 0 and 0 (beyond the markers stock blocks have) | runs/2026-12-19-bank-signoff.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (top) | `make mutants`, runs/2026-12-19-bench-and-mutants.rst |
-| Coverage, lines and branches | 90% | passed at both levels (bank 100% and 100%) | `make mutants` |
+| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF over 8,569 sinks (routed, extracted) | `make skew` |
+| Idle power / full load, standard cells | at most 15% | 3.33% (routed, extracted) | `make idle-power` |
+| Static IR drop | 0.8% bank, 1.2% top | bank 0.54%; top 0.85% VDD, 1.05% VSS from bump feed points | runs/2026-12-20-top-signoff.rst |
+| Router and DRC violations | 0 | 0 and 0 at both levels (beyond the markers stock blocks have; the top's deck sampled 36 of 176 windows) | runs/2026-12-20-top-signoff.rst |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 18 of 20; bank 30 of 30, 19 of 20 | `make mutants`, runs/2026-12-20-second-review.rst |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | `make mutants` |
 
 ## Running the checks
 
@@ -65,18 +68,20 @@ placed levels, and the project's own floorplan and scan check. Other targets:
 | `make signoff` | both levels to GDS, `signoff` at each level and every own check (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed revision in `build/handoff/` |
 | `make picture` | the layout picture above |
+| `make picture-routed` | the routed pictures of both levels in runs/ |
 
-`build/` may be a link to a cache folder; every result is rebuilt from the committed files.
+`build/` may be a link to a cache folder; every result is rebuilt from the committed files. The bank's
+stages run at 4 threads and the top's at 8 (`BANK_CORES`, `TOP_CORES`), the counts of the recorded runs,
+since a run repeats exactly only at the same count. `make bump-points` writes the top's supply feed points
+for the drop analysis in `signoff/merrick_sau.toml`.
 
 ## Open items
 
-- A complete top-level run of scan stitching, clock tree, routing and GDS, then `make signoff` and
-  `make handoff` from a clean checkout. Until then the top's `levels`, `record` and layout checks have not
-  run, and the top-level IR drop is not measured.
-- Flat timing across both levels found one 2.1 ps hold miss at FF on a scan hop from an `axi_clk` register
-  to a `clk` register, on the clock-tree databases.
-- The bank's setup margin after routing is thin (+9.4 ps), on the update port's path into the landing slots.
-- The final revision's packed binary32 adder is not implemented.
-- Mutants that survive: the bank clock enables and a clock gate's test enable (power only), a fill
-  counter that visits the rows in another order (no effect at the ports), and a lane's empty flag that the
-  mode controller's other conditions cover. See the run record.
+- The final revision: the packed binary32 adder, its bench run with a format change while updates wait,
+  and its flow and sign-off in the same outline, pins and macro placement.
+- Thin margins on the routed layouts: the bank's setup (+9.4 ps, on the update port into the landing
+  slots) and the top's shift-mode hold at FF (+3.6 ps).
+- The top's DRC in the recorded run covers 36 of the 176 windows that the deck samples.
+- Mutants that survive change clock power only or nothing at the ports (runs/2026-12-20-second-review.rst).
+- For the limits, the outline is die 109.188 x 157.14 um (17,158 um2) and core 107.028 x 154.98 um, derived
+  in flow/outline.tcl from the first synthesis.
