@@ -51,7 +51,9 @@ Clocks and phase
 
 Bring ``clk`` to the north edge at 800 MHz. The unit makes its AXI clock, ``axi_clk`` at 400 MHz, by
 gating ``clk`` with ``axi_clk_en`` after one register. ``axi_clk`` therefore rises on the ``clk`` edge that
-follows the edge at which ``axi_clk_en`` was sampled high.
+follows the edge at which ``axi_clk_en`` was sampled high: with ``axi_clk_en`` high between edges n and n+1,
+``axi_clk`` rises at edge n+2. Clock the interconnect's side of the AXI port from edge n+2, not n+1, because
+the 1.2 ns port budgets refer to it.
 
 ``axi_clk_en`` must come from the tile clock controller, high in every other core cycle. One phase is
 shared by all 16 units and the AXI interconnect, and the interconnect must clock its side of each AXI port
@@ -77,8 +79,9 @@ At power-up, start ``clk`` and the phase, assert both resets, and release them i
 before sending the first update. The AXI port accepts transfers a few cycles after both resets are
 released.
 
-Either reset may also be used alone at any time. The core reset alone drops all work in flight and clears
-the counts and flags. The AXI reset alone returns ``CTRL`` to ACCUMULATE and keeps the counts, and a drain
+Either reset may also be used alone at any time. The core reset alone drops all work in flight, clears
+the counts and flags, and returns ``CTRL`` to its reset value, so no LOAD or DRAIN pass starts again after
+it. Write the mode again once ``STATUS.INIT_DONE`` is set. The AXI reset alone returns ``CTRL`` to ACCUMULATE and keeps the counts, and a drain
 in progress finishes delivering the rows it has read. The interface page gives the full rules.
 
 Pins

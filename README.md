@@ -68,7 +68,7 @@ placed levels, and the project's own floorplan and scan check. Other targets:
 | `make signoff` | both levels to GDS, `signoff` at each level and every own check (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed revision in `build/handoff/` |
 | `make picture` | the layout picture above |
-| `make picture-routed` | the routed pictures of both levels in runs/ |
+| `make picture-routed` | routed pictures of both levels in build/ (copies in runs/) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files. The bank's
 stages run at 4 threads and the top's at 8 (`BANK_CORES`, `TOP_CORES`), the counts of the recorded runs,
