@@ -132,7 +132,8 @@ held for the plan as written. The table gives what the design does now and the t
        waits for a drain FIFO that never empties, and the lanes stay closed.
      - high
      - A core reset alone also returns ``CTRL`` to its reset value, through the stretched bank reset,
-       so no LOAD or DRAIN pass restarts after the fill.
+       so no LOAD or DRAIN pass restarts after the fill. The AXI port stays closed until that reset has
+       ended, because the first version lost a ``CTRL`` write accepted between the two.
      - ``test=resets`` (core reset alone from LOAD and from DRAIN)
    * - R2-3, ports accept transfers in the first cycles of a reset
      - With the ready registers and the logic behind them reset at the same edge, a lane handshake at
