@@ -94,3 +94,13 @@ of full load (limit 15%). Each of them failed as expected on its bad input.
 Not checked: the sign-off DRC deck samples windows, so 140 of 176 windows of the top were not run in this
 record. The ECO's reroute of every net moved setup by 1.3 ps; the shift-mode hold margin of +3.6 ps is
 thin, and the ECO repairs only the functional mode.
+
+``make signoff`` was then run from a clean clone of the repository (commit fea43fb, with the row above in
+runs/signoff.csv), with an empty ``build/``. It rebuilt both levels to GDS in 110 minutes, and gave::
+
+    SIGNOFF PASS sau_bank-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS merrick_sau-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the record checks of both levels passing against runs/signoff.csv, followed by ``checks``,
+``layout-checks``, ``checks-bad`` and ``layout-checks-bad``: ``4 passed, 0 failed``. The final reports and
+netlists of both levels were identical to those of the runs above.

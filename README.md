@@ -17,7 +17,8 @@ plan in `doc/design_review.rst` and the notes for chip integration in `doc/integ
 Both levels of the base revision are routed to GDS, and `signoff` gives **SIGNOFF PASS** at each level:
 `sau_bank-base` (runs/2026-12-19-bank-signoff.rst, reproduced in runs/2026-12-20-top-signoff.rst) and
 `merrick_sau-base` (runs/2026-12-20-top-signoff.rst), both recorded in runs/signoff.csv. The project's own
-layout checks pass on the same databases. The final revision (packed dual binary32) is not built, so the
+layout checks pass on the same databases. `make signoff` from a clean checkout rebuilt both levels and
+repeated all of this in 110 minutes. The final revision (packed dual binary32) is not built, so the
 design as a whole is not yet signed off. Routed pictures of both levels are in runs/.
 
 **RTL freeze.** The RTL of the base revision is frozen as of the recorded top-level run. A later change to
