@@ -78,3 +78,8 @@ min = 2.0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 256
+
+# Outline at 51% utilization of the base revision, fixed for both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 17158
