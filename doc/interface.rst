@@ -212,8 +212,9 @@ the sink stalled, a write of ACCUMULATE followed by a write of DRAIN gives a fir
 Updates
 -------
 
-Each accepted update adds its value to its word: ``sum = round(sum + value)`` in binary64 (see
-`Arithmetic`_). The order of addition is fixed, so results can be checked bit for bit:
+Each accepted update adds its value to its word: ``sum = round(sum + value)`` in binary64, or in the final
+revision as two binary32 sums when its lane's format bit was set at acceptance (see `Arithmetic`_).
+The order of addition is fixed, so results can be checked bit for bit:
 
 - Updates to one word are added in the order in which the lanes accepted them.
 - Two updates accepted in the same cycle are added lane 0 first.
@@ -379,6 +380,47 @@ even. The rules that you will meet are these:
      - The canonical quiet NaN 0x7FF8000000000000
 
 After the core reset every word holds +0.0.
+
+Packed binary32 (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the final revision an update accepted on lane ``n`` while ``CTRL.FORMATn`` is 1 is a packed update. Its
+64 bits are two binary32 values, the high half in bits 63:32 and the low half in bits 31:0, and each half is
+added to the same half of the word's sum. The format is taken at the handshake, so a later write to
+``CTRL.FORMATn`` does not change an update that was already accepted. Each half follows the table above
+with binary32 in place of binary64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operands of one half
+     - Result of that half
+   * - Rounding
+     - To nearest, ties to even, at binary32 precision (24 bits)
+   * - Subnormal operands or results
+     - Kept exactly, never flushed to zero
+   * - x + (-x), x finite, and (+0.0) + (-0.0)
+     - +0.0 (0x00000000)
+   * - (-0.0) + (-0.0)
+     - -0.0 (0x80000000)
+   * - A finite sum beyond the largest finite binary32 value
+     - Infinity of that sign, OVERFLOW set
+   * - (+inf) + (-inf)
+     - 0x7FC00000, INVALID set
+   * - Any NaN operand
+     - 0x7FC00000, no flag
+   * - Every NaN result
+     - The canonical quiet NaN 0x7FC00000
+
+The two halves are independent. No carry, rounding, sign or special value crosses from one half into the
+other, so a NaN or an infinity in one half leaves the sum of the other half exact to binary32 rounding. An
+update that sets a flag in either half, or in both, sets ``ERROR.INVALID`` or ``ERROR.OVERFLOW`` once.
+
+The memory does not record a word's format. Each addition reads the word's 64 bits in the format of its own
+update, in the summation order above. A binary64 update to a word that holds packed sums therefore adds its
+value to the 64-bit pattern read as one binary64 number, and a packed update to a word that holds a binary64
+sum adds to its two halves. Loads write, and drains return, the 64 bits as they are, whatever the formats
+of the updates. In the base revision every update is binary64.
 
 Scan
 ----

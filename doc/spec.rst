@@ -526,14 +526,53 @@ slot and the window. Each lane has its own format input at the bank, so two lane
 enter one bank in the same cycle. The bit is registered at I with the word, so the R stage gains no
 multiplexer level and the format takes effect in E1.
 
-With the format bit set, ``sau_fpadd`` adds the low halves (bits 31:0) and the high halves (bits 63:32) as
-two separate binary32 sums, with the rounding, subnormal and NaN rules of binary64. A NaN result in a half is
-the binary32 canonical quiet NaN ``0x7FC00000``, and INVALID or OVERFLOW is set when either half raises it.
-The forwarding, ordering and timing of the loop are the same in both formats.
+The arithmetic of a packed update is given in the interface page (Arithmetic). Each half is added with
+binary32 rounding to nearest even, subnormals kept, the zero signs of binary64, overflow to infinity and the
+canonical NaN 0x7FC00000, and the two halves' flags are ORed into one INVALID and one OVERFLOW pulse. The
+memory keeps no format, so every addition reads the 64-bit word in the format of its own update, in the
+summation order of the base revision. The forwarding, ordering and timing of the loop are the same in both
+formats, since a forwarded sum is 64 bits whatever its format.
 
 The bank's format inputs exist in both revisions. The bank and top pins are then identical, and the
-base bank lists them as unread inputs. The packed format's rounding rules are subject to approval before the
-final RTL is released, and both revisions ship.
+base bank lists them as unread inputs. The packed format's rounding rules are subject to approval by the
+customer, and both revisions ship.
+
+Packed adder
+~~~~~~~~~~~~
+
+The packed path shares the binary64 datapath of ``sau_fpadd`` rather than adding two binary32 adders, which
+would add about 45% to each adder and break the 56% utilization limit. The 56-bit aligned significand
+field (53 bits and the guard, round and sticky bits) holds the high half's 24-bit significand and its
+three rounding bits in bits 55:29 and the low half's in bits 26:0. Bits 28:27 separate the halves. The high
+half keeps the binary64 carry position and so reuses the exponent logic and the floor of the leading-zero
+count of binary64, with its 8-bit exponent widened. The low half has exponent logic, a
+32-bit leading-zero count and a floor of its own.
+
+.. table:: Packed path by stage (final revision)
+
+   =====  =================================================================================================
+   Stage  Work added for the packed format
+   =====  =================================================================================================
+   E1     The format bit selects the exponent and significand fields of each operand (binary64, or the
+          high binary32 half into the binary64 fields and the low half into its own). The magnitude
+          compare is split at bit 31, so each half gets its own swap. The low half's alignment distance
+          and special-value flags are computed beside the binary64 ones.
+   E2     The right shifter takes the high half's amount above bit 28 and the low half's below it, and in
+          packed mode no bit crosses from the high half into the low one. Sticky is collected for each
+          half from thresholds that depend on the format.
+   E3     The adder is one 58-bit adder. In packed mode bit 28 of both operands carries the high half's
+          subtract bit, so the low half's carry out stops there and the high half gets its own carry in.
+          The binary64 count sees ones below the high half, and the low half has its own count.
+   E4     The left shifter takes each half's count in its own bits, with no bit crossing upward. Each half
+          rounds at its own guard bit, and the exponent and fraction of each half are incremented
+          together, so a carry out of the fraction raises the exponent and a carry into 255 gives
+          infinity. The result multiplexer picks the binary64 word or the two packed halves.
+   =====  =================================================================================================
+
+The selects that split the datapath come from the registered format bit of each stage, so they are early
+signals. The half-splitting adds one multiplexer level in E1 ahead of the compare and in E4 ahead of the
+result register, and a mask gate in each shifter level. The low half's own logic works in parallel with the
+binary64 path.
 
 Verification
 ------------
