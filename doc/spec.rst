@@ -588,7 +588,9 @@ page, independently of the RTL, and compares the drained beats with the referenc
    Run                 Checks
    ==================  ========================================================================
    ``test=workload``   Sustained random traffic on both lanes, an idle stretch and a full drain.
-                       It prints the sustained figure and gives the activity for power.
+                       It prints the sustained figure and gives the activity for power. In the
+                       final revision lane 1 starts packed, and both format bits change once
+                       while the lanes run.
    ``test=peak``       Lanes on disjoint banks for 1,000 cycles, and the peak figure.
    ``test=drain``      Load, a full drain with the sink always ready (the drain figure), and
                        drains with random backpressure, with and without clear.
@@ -605,16 +607,24 @@ page, independently of the RTL, and compares the drained beats with the referenc
    ``test=fp``         Binary64 special values and targeted additions through the unit.
    ``test=axi``        Every register, unmapped offsets, partial strobes, W1C races and a read and
                        a write in the same cycle.
-   ``test=random``     Long mixed random traffic in every mode, two seeds.
+   ``test=random``     Long mixed random traffic in every mode, two seeds. In the final revision
+                       the format bits also change, between phases and with the lanes running.
+   ``test=formats``    ``CTRL.FORMAT0`` flipped while a lane 0 backlog waits on one word, with
+                       the number of updates still waiting. Same-word pairs of the two formats
+                       in one cycle, a packed and a binary64 update on one word 0 to 9 cycles
+                       apart in both orders, and NaN, infinity, overflow and subnormal results
+                       in one half beside a finite sum in the other, with their flags. The base
+                       revision runs the same traffic in binary64.
    ==================  ========================================================================
 
 The bank's unit bench (``tb/unit/sau_bank_tb.sv``) asserts the nine-cycle latency without contention,
 that no landing slot is written while full, and that every update reaches I with the format bit of its own
-lane at acceptance. The final revision adds a top-level run in which lane 0 sends a binary64 stream to one
-word and ``CTRL.FORMAT0`` is set while its updates still wait, and each waiting update must be added in the
-format with which it was accepted. Two Murphi models check the protocol at the smallest size at
-which requests collide. ``model/murphi/sau_messages.m`` models grants, credits and landing slots as
-messages and checks order, credit count and deadlock, with any unexpected message an error.
+lane at acceptance. In ``test=formats`` lane 0 sends a binary64 stream to one word and ``CTRL.FORMAT0`` is
+set while its updates still wait, and each waiting update must be added in the format with which it was
+accepted. The run counts the waiting updates from the acceptance cycles and the five-cycle chain limit.
+Two Murphi models check the protocol at the smallest size at which requests collide.
+``model/murphi/sau_messages.m`` models grants, credits and landing slots as messages and checks order,
+credit count and deadlock, with any unexpected message an error.
 ``model/murphi/sau_pipeline.m`` steps the bank pipeline cycle by cycle with its window, hazard table and the
 forwarding above, and checks that each update adds to the latest sum. ``make model`` runs them outside CI.
 Their results, what each leaves out and the rules that writing them fixed are given below.

@@ -13,6 +13,7 @@ module merrick_sau_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int FILL_CYCLES = 128;
   localparam int QUIET_CYCLES = 120;
+  localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // binary64 values
   localparam logic [63:0] CANONICAL_NAN = 64'h7FF8_0000_0000_0000;
@@ -23,6 +24,10 @@ module merrick_sau_tb;
   localparam logic [63:0] ONE = 64'h3FF0_0000_0000_0000;
   localparam logic [63:0] TWO_POW_53 = 64'h4340_0000_0000_0000;
   localparam logic [63:0] MINUS_TWO_POW_53 = 64'hC340_0000_0000_0000;
+
+  // binary32 values
+  localparam logic [31:0] CANONICAL_NAN32 = 32'h7FC0_0000;
+  localparam logic [30:0] INF32_MAGNITUDE = 31'h7F80_0000;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -56,6 +61,7 @@ module merrick_sau_tb;
   localparam int VAL_ORDER = 1;
   localparam int VAL_WILD = 2;
   localparam int VAL_SUBNORMAL = 3;
+  localparam int VAL_PACKED = 4;
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_BURSTS = 2;
@@ -203,6 +209,10 @@ module merrick_sau_tb;
   logic [1:0] ctrl_mode = ACCUMULATE;
   bit ctrl_cod = 1'b0;
   logic [1:0] ctrl_format = 2'b00;
+  longint format_window_start [2];
+  longint format_window_end [2];
+  int format_write_tx [2];
+  bit format_axi_reset [2];
   bit final_rev = 1'b0;
   bit load_done_exp = 1'b0;
   bit load_done_known = 1'b1;
@@ -259,6 +269,12 @@ module merrick_sau_tb;
   longint window_length = 0;
   longint window_count = 0;
   longint same_cycle_pairs = 0;
+  longint mixed_pairs = 0;
+  logic [1:0] filler_lanes = 2'b00;
+  bit pins_filler [2];
+  int watch_word = -1;
+  longint watch_edges [$];
+  int watch_lanes [$];
 
   // load stream
   logic [255:0] load_queue [$];
@@ -412,6 +428,91 @@ module merrick_sau_tb;
     return sum;
   endfunction
 
+  function automatic bit is_nan32(logic [31:0] x);
+    return x[30:23] == 8'hFF && x[22:0] != 0;
+  endfunction
+
+  function automatic bit is_finite32(logic [31:0] x);
+    return x[30:23] != 8'hFF;
+  endfunction
+
+  // Widen binary32 to binary64, exactly; a binary32 subnormal is a normal binary64 value
+  function automatic logic [63:0] widen32(logic [31:0] x);
+    logic [52:0] fraction;
+    int top;
+    if (x[30:23] == 8'hFF) return {x[31], 11'h7FF, x[22:0], 29'h0};
+    if (x[30:23] != 8'h00) return {x[31], 11'(int'(x[30:23]) + 896), x[22:0], 29'h0};
+    if (x[22:0] == 23'h0) return {x[31], 63'h0};
+    top = 22;
+    while (!x[top]) top--;
+    fraction = 53'(x[22:0]) << (52 - top);
+    return {x[31], 11'(874 + top), fraction[51:0]};
+  endfunction
+
+  // Round a binary64 value to binary32, nearest even, keeping subnormals and going to infinity past the largest finite
+  function automatic logic [31:0] narrow64(logic [63:0] y);
+    longint unsigned significand;
+    longint unsigned kept;
+    longint unsigned rest;
+    longint unsigned half;
+    longint unsigned magnitude;
+    longint base;
+    int exponent;
+    int shift;
+    if (is_nan(y)) return CANONICAL_NAN32;
+    if (is_inf(y)) return {y[63], INF32_MAGNITUDE};
+    if (y[62:0] == 63'h0) return {y[63], 31'h0};
+    significand = {11'h0, y[62:52] != 11'h0, y[51:0]};
+    exponent = (y[62:52] == 11'h0 ? 1 : int'(y[62:52])) - 896;
+    if (exponent >= 255) return {y[63], INF32_MAGNITUDE};
+
+    // keep 24 bits, or fewer below the smallest normal exponent
+    shift = exponent >= 1 ? 29 : 30 - exponent;
+    base = exponent >= 1 ? longint'(exponent - 1) << 23 : 0;
+    if (shift > 54) return {y[63], 31'h0};
+    kept = significand >> shift;
+    rest = significand - (kept << shift);
+    half = 64'h1 << (shift - 1);
+    if (rest > half || (rest == half && kept[0])) kept++;
+
+    // a carry out of the fraction raises the exponent
+    magnitude = longint'(base) + kept;
+    if (magnitude >= 64'(INF32_MAGNITUDE)) return {y[63], INF32_MAGNITUDE};
+    return {y[63], 31'(magnitude)};
+  endfunction
+
+  // Add two binary32 values: the binary64 sum of the widened operands, rounded once to binary32. Rounding
+  // twice is harmless here because 53 >= 2 * 24 + 2.
+  function automatic logic [31:0] fp_add32(logic [31:0] a, logic [31:0] b, output bit invalid, output bit overflow);
+    logic [31:0] sum;
+    sum = narrow64($realtobits($bitstoreal(widen32(a)) + $bitstoreal(widen32(b))));
+    invalid = 1'b0;
+    overflow = 1'b0;
+    if (is_nan32(sum)) invalid = !is_nan32(a) && !is_nan32(b);
+    else if (sum[30:0] == INF32_MAGNITUDE && is_finite32(a) && is_finite32(b)) overflow = 1'b1;
+    return sum;
+  endfunction
+
+  // Add two packed binary32 pairs, high half in bits 63:32; the flags of the halves are ORed
+  function automatic logic [63:0] fp_add_packed(logic [63:0] a, logic [63:0] b, output bit invalid, output bit overflow);
+    logic [31:0] high;
+    logic [31:0] low;
+    bit high_invalid;
+    bit high_overflow;
+    bit low_invalid;
+    bit low_overflow;
+    high = fp_add32(a[63:32], b[63:32], high_invalid, high_overflow);
+    low = fp_add32(a[31:0], b[31:0], low_invalid, low_overflow);
+    invalid = high_invalid || low_invalid;
+    overflow = high_overflow || low_overflow;
+    return {high, low};
+  endfunction
+
+  function automatic logic [63:0] fp_add_format(bit packed_format, logic [63:0] a, logic [63:0] b, output bit invalid, output bit overflow);
+    if (packed_format) return fp_add_packed(a, b, invalid, overflow);
+    return fp_add(a, b, invalid, overflow);
+  endfunction
+
   function automatic logic [63:0] make_double(bit sign, int exponent, logic [51:0] mantissa);
     return {sign, 11'(exponent), mantissa};
   endfunction
@@ -434,6 +535,9 @@ module merrick_sau_tb;
         if (pick < 5) return make_double(x[63], rand_range(stream, 1, 60), x[51:0]);
         if (pick < 7) return make_double(x[63], rand_range(stream, 1990, 2046), x[51:0]);
         return make_double(x[63], rand_range(stream, 1, 2046), x[51:0]);
+      end
+      VAL_PACKED: begin
+        return {x[63], 8'(107 + rand_below(stream, 41)), x[54:32], x[31], 8'(107 + rand_below(stream, 41)), x[22:0]};
       end
       VAL_SUBNORMAL: begin
         pick = rand_below(stream, 4);
@@ -527,6 +631,45 @@ module merrick_sau_tb;
     if (log_on) $display("LOG MODE %0d %0d %0d", cycle, ctrl_mode, ctrl_cod);
   endfunction
 
+  // Change the model's format bits. Until the change has settled, the lane may still tag an update
+  // with either format, so the window is checked in monitor_lane.
+  function automatic void set_formats(logic [1:0] formats, int id);
+    for (int l = 0; l < 2; l++) begin
+      if (formats[l] != ctrl_format[l]) begin
+        format_window_start[l] = cycle;
+        format_window_end[l] = FOREVER;
+        format_write_tx[l] = id;
+        if (log_on) $display("LOG FORMAT %0d %0d %0d", cycle, l, formats[l]);
+      end
+    end
+    ctrl_format = formats;
+  endfunction
+
+  function automatic void settle_formats(int id, int margin);
+    for (int l = 0; l < 2; l++) begin
+      if (format_window_end[l] == FOREVER && (id < 0 || format_write_tx[l] == id)) begin
+        format_window_end[l] = cycle + margin;
+        format_write_tx[l] = -1;
+      end
+    end
+  endfunction
+
+  function automatic bit format_settling(int lane);
+    return cycle >= format_window_start[lane] && cycle <= format_window_end[lane];
+  endfunction
+
+  // Pick a word whose sum plus +0.0 is the same in both formats
+  function automatic logic [9:0] neutral_index(int stream);
+    logic [9:0] index;
+    bit invalid;
+    bit overflow;
+    for (int i = 0; i < 32; i++) begin
+      index = 10'(rand_below(stream, WORDS));
+      if (fp_add(image[index], 64'h0, invalid, overflow) == fp_add_packed(image[index], 64'h0, invalid, overflow)) break;
+    end
+    return index;
+  endfunction
+
   // Return CTRL to its reset value from edge 5, when the logic is in reset. An AXI write taken at
   // edges 1 to 4 acts before that.
   function automatic void reset_core_model();
@@ -545,7 +688,8 @@ module merrick_sau_tb;
     if (core_low_run >= 5 && (ctrl_mode != ACCUMULATE || ctrl_cod || ctrl_format != 2'b00)) begin
       ctrl_mode = ACCUMULATE;
       ctrl_cod = 1'b0;
-      ctrl_format = 2'b00;
+      set_formats(2'b00, -1);
+      settle_formats(-1, 0);
       log_mode();
     end
     if (core_low_run >= 5) close_port_tx = -1;
@@ -599,8 +743,11 @@ module merrick_sau_tb;
   function automatic void monitor_lane(int lane);
     bit invalid;
     bit overflow;
+    bit other_invalid;
+    bit other_overflow;
     logic [9:0] index;
     logic [63:0] old_sum;
+    logic [63:0] other_sum;
     if (!(s_lane_valid[lane] && s_lane_ready[lane])) return;
     index = s_lane_index[lane];
     if (core_in_reset()) begin
@@ -610,7 +757,16 @@ module merrick_sau_tb;
     if (core_filling()) fail($sformatf("lane %0d accepted an update during the +0.0 fill", lane));
     else if (!lanes_ok) fail($sformatf("lane %0d accepted an update while its port is closed (CTRL mode %s)", lane, mode_name(ctrl_mode)));
     old_sum = image[index];
-    image[index] = fp_add(old_sum, s_lane_value[lane], invalid, overflow);
+    image[index] = fp_add_format(ctrl_format[lane], old_sum, s_lane_value[lane], invalid, overflow);
+    if (format_settling(lane)) begin
+      other_sum = fp_add_format(!ctrl_format[lane], old_sum, s_lane_value[lane], other_invalid, other_overflow);
+      if (other_sum !== image[index] || other_invalid != invalid || other_overflow != overflow)
+        fail($sformatf("bench rule: lane %0d took an update to word %0d while its format change settles, and the sum depends on the format", lane, index));
+    end
+    if (index == watch_word) begin
+      watch_edges.push_back(cycle);
+      watch_lanes.push_back(lane);
+    end
     if (invalid) set_error(ERR_INVALID);
     if (overflow) set_error(ERR_OVERFLOW);
     exp_count[lane]++;
@@ -783,7 +939,7 @@ module merrick_sau_tb;
       return;
     end
     if (offset == 1) begin
-      if (strb[1] && final_rev) ctrl_format = data[9:8];
+      if (strb[1] && final_rev) set_formats(data[9:8], id);
       if (strb[0]) begin
         ctrl_cod = data[4];
         if (data[1:0] == 2'd3) begin
@@ -816,6 +972,7 @@ module merrick_sau_tb;
   endfunction
 
   function automatic void abort_axi();
+    settle_formats(-1, 16);
     if (w_current >= 0) tx_state[w_current] = TX_ABORTED;
     if (w_outstanding >= 0) tx_state[w_outstanding] = TX_ABORTED;
     if (r_current >= 0) tx_state[r_current] = TX_ABORTED;
@@ -878,6 +1035,7 @@ module merrick_sau_tb;
           close_port(close_port_at_b);
           close_port_tx = -1;
         end
+        settle_formats(id, 2);
         w_outstanding = -1;
       end
     end
@@ -983,6 +1141,22 @@ module merrick_sau_tb;
     int stream;
     stream = lane == 0 ? RS_LANE0 : RS_LANE1;
     if (s_lane_valid[lane] && !s_lane_ready[lane]) return;
+    pins_filler[lane] = 1'b0;
+
+    // Offer +0.0 to a word where the format does not matter while this lane's format changes
+    if (filler_lanes[lane] && lane_src[lane] == SRC_RANDOM && chance(stream, lane_pct[lane])) begin
+      lane_valid[lane] <= 1'b1;
+      lane_index[lane] <= neutral_index(stream);
+      lane_value[lane] <= 64'h0;
+      lane_tag[lane] <= 12'h0;
+      pins_filler[lane] = 1'b1;
+      return;
+    end
+    if (filler_lanes[lane]) begin
+      lane_valid[lane] <= 1'b0;
+      lane_tag[lane] <= 12'h0;
+      return;
+    end
     if (lane_src[lane] == SRC_QUEUE) begin
       take = 1'b0;
       if (lane == 0 && lane_queue0.size() > 0) begin
@@ -1084,7 +1258,10 @@ module merrick_sau_tb;
     // accepted traffic, lane 0 first
     monitor_lane(0);
     monitor_lane(1);
-    if (s_lane_valid == 2'b11 && s_lane_ready == 2'b11 && s_lane_index[0] == s_lane_index[1]) same_cycle_pairs++;
+    if (s_lane_valid == 2'b11 && s_lane_ready == 2'b11 && s_lane_index[0] == s_lane_index[1]) begin
+      same_cycle_pairs++;
+      if (ctrl_format[0] != ctrl_format[1]) mixed_pairs++;
+    end
     monitor_load();
     monitor_drain();
 
@@ -1097,8 +1274,15 @@ module merrick_sau_tb;
     end
     if (core_axi_low_run == 1) begin
       ctrl_cod = 1'b0;
-      ctrl_format = 2'b00;
+      for (int l = 0; l < 2; l++) format_axi_reset[l] = ctrl_format[l];
+      set_formats(2'b00, -1);
       close_port_tx = -1;
+    end
+
+    // The AXI reset clears the format bits at a time that the pins do not show
+    for (int l = 0; l < 2; l++) begin
+      if (format_axi_reset[l]) format_window_end[l] = s_axi_rst_n ? cycle + 16 : FOREVER;
+      if (s_axi_rst_n) format_axi_reset[l] = 1'b0;
     end
     if (core_axi_low_run >= 5) load_ok = 1'b0;
 
@@ -1239,7 +1423,43 @@ module merrick_sau_tb;
   endtask
 
   task automatic set_mode(logic [1:0] mode, bit cod);
-    reg_write(REG_CTRL, {27'h0, cod, 2'b00, mode});
+    reg_write(REG_CTRL, {22'h0, ctrl_format, 3'b000, cod, 2'b00, mode});
+  endtask
+
+  // Write the format bits with the lanes quiet, keeping the mode
+  task automatic write_formats(logic [1:0] formats);
+    reg_write(REG_CTRL, {22'h0, formats, 3'b000, ctrl_cod, 2'b00, ctrl_mode});
+  endtask
+
+  // Change the format bits with random traffic running. A lane whose bit changes offers only +0.0 fillers
+  // from before the write until its response, so that no update depends on the cycle of the change.
+  task automatic change_formats_live(logic [1:0] formats);
+    logic [1:0] changed;
+    int id;
+    longint start;
+    changed = final_rev ? formats ^ ctrl_format : 2'b00;
+    filler_lanes = changed;
+    start = cycle;
+    while (((changed[0] && lane_valid[0] && !pins_filler[0]) || (changed[1] && lane_valid[1] && !pins_filler[1])) && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 2000) timeout("a lane to take its last update before a format change");
+    end
+    id = tx_new(1'b1, REG_CTRL, {22'h0, formats, 3'b000, ctrl_cod, 2'b00, ctrl_mode}, 4'hF);
+    tx_wait(id);
+    tick(3);
+    filler_lanes = 2'b00;
+    if (changed != 2'b00) note($sformatf("  formats %02b from cycle %0d, fillers offered for %0d cycles", formats, tx_accept_edge[id], cycle - start));
+  endtask
+
+  // Stop random traffic and wait until both lanes have taken their last update
+  task automatic lanes_quiet();
+    longint start;
+    lanes_off();
+    start = cycle;
+    while (lane_valid != 2'b00 && stall_reason == "") begin
+      @(negedge clk);
+      if (cycle - start > 4000) timeout("the lanes to take their last update");
+    end
   endtask
 
   task automatic release_reset(bit core);
@@ -1624,13 +1844,30 @@ module merrick_sau_tb;
   task automatic test_workload();
     real rate;
     realtime idle_start;
+    int changes;
     power_on(1'b0);
+    if (final_rev) begin
+      note("workload: lane 1 packed binary32 and lane 0 binary64, lane 0 packed from 1,300 cycles, lane 1 binary64 from 2,600");
+      write_formats(2'b10);
+    end
     note("workload: uniformly random indices, finite values of mixed magnitude, both lanes always valid");
     reset_stats();
     lanes_random(IDX_UNIFORM, VAL_MIXED, 100, 100);
+    if (final_rev) lane_val_kind[1] = VAL_PACKED;
+    changes = 0;
     while (acc_first < 0 || cycle - acc_first < 4000) begin
       @(negedge clk);
       if (cycle > 20000) timeout("workload traffic");
+      if (final_rev && acc_first >= 0 && changes == 0 && cycle - acc_first >= 1300) begin
+        change_formats_live(2'b11);
+        lane_val_kind[0] = VAL_PACKED;
+        changes++;
+      end
+      if (final_rev && acc_first >= 0 && changes == 1 && cycle - acc_first >= 2600) begin
+        change_formats_live(2'b01);
+        lane_val_kind[1] = VAL_MIXED;
+        changes++;
+      end
     end
     lanes_off();
     while (lane_valid != 2'b00) @(negedge clk);
@@ -3202,13 +3439,276 @@ module merrick_sau_tb;
     final_drain("axi");
   endtask
 
+  // formats
+
+  function automatic logic [63:0] format_value(int lane);
+    return gen_value(RS_TEST, ctrl_format[lane] ? VAL_PACKED : VAL_ORDER);
+  endfunction
+
+  // Count the lane 0 updates to the watched word accepted by edge taken that cannot be in E1 by edge
+  // answered. Each update enters R a cycle after its acceptance at the earliest, and five cycles after the
+  // previous update to the word.
+  function automatic int chain_waiting(longint taken, longint answered);
+    longint bound;
+    int waiting;
+    bound = -1000;
+    waiting = 0;
+    foreach (watch_edges[i]) begin
+      bound = watch_edges[i] + 1 > bound + 5 ? watch_edges[i] + 1 : bound + 5;
+      if (watch_lanes[i] == 0 && watch_edges[i] <= taken && bound + 1 > answered) waiting++;
+    end
+    return waiting;
+  endfunction
+
+  // Build a backlog on one word from lane 0 and flip FORMAT0 while it waits, first to packed, then back
+  task automatic format_backlog_trial(int trial);
+    logic [9:0] word;
+    int count;
+    int tag;
+    int id;
+    int waiting [2];
+    longint gap [2];
+    longint answer [2];
+    longint start;
+    bit lane1_streams;
+    word = 10'(4 * (20 + 11 * trial) + trial % 4);
+    lane1_streams = trial % 2 == 1;
+    count = 6 + trial % 5;
+    watch_word = word;
+    watch_edges.delete();
+    watch_lanes.delete();
+    lanes_queue(100, 100);
+    if (lane1_streams) for (int i = 0; i < 12 * count; i++) push_update(1, word, gen_value(RS_TEST, VAL_ORDER), 0, 0);
+    for (int step = 0; step < 2; step++) begin
+      for (int i = 0; i < count; i++) begin
+        tag = new_tag();
+        push_update(0, word, gen_value(RS_TEST, step == 0 ? VAL_ORDER : VAL_PACKED), tag, 0);
+      end
+      start = cycle;
+      while (tag_edge[tag] < 0 && stall_reason == "") begin
+        @(negedge clk);
+        if (cycle - start > 2000) timeout("the lane 0 backlog to be accepted");
+      end
+      tick(3 * (trial % 4));
+
+      // write the format with lane 0 quiet, its updates still waiting
+      id = tx_new(1'b1, REG_CTRL, {22'h0, ctrl_format[1], step == 0, 3'b000, ctrl_cod, 2'b00, ctrl_mode}, 4'hF);
+      tx_wait(id);
+      gap[step] = tx_accept_edge[id] - tag_edge[tag];
+      answer[step] = cycle - tx_accept_edge[id];
+      waiting[step] = chain_waiting(tx_accept_edge[id], cycle);
+      tick(3);
+    end
+    for (int i = 0; i < count; i++) push_update(0, word, gen_value(RS_TEST, VAL_ORDER), 0, 0);
+    wait_lanes_idle();
+    watch_word = -1;
+    note($sformatf("  word %0d%s: %0d lane 0 updates before each write, FORMAT0 written %0d and %0d cycles after the last, answered %0d and %0d cycles later, at least %0d and %0d still waiting",
+                   word, lane1_streams ? string'(" with lane 1 streaming binary64") : string'(""), count, gap[0], gap[1], answer[0], answer[1], waiting[0], waiting[1]));
+    if (waiting[0] == 0 || waiting[1] == 0) fail($sformatf("word %0d: no lane 0 update was still waiting when its format changed", word));
+  endtask
+
+  // Send pairs of updates to one word in one cycle from lanes of different formats
+  task automatic mixed_pair_round(logic [1:0] formats, int first_word, int trials);
+    int tag_go;
+    int k0;
+    int k1;
+    logic [9:0] word;
+    logic [9:0] hot;
+    longint pairs_before;
+    lanes_quiet();
+    write_formats(formats);
+    lanes_queue(100, 100);
+    pairs_before = mixed_pairs;
+    for (int t = 0; t < trials; t++) begin
+      word = 10'(4 * (first_word + t) + t % 4);
+      hot = 10'(4 * (first_word + trials + t) + t % 4);
+      push_update(t % 2, word, format_value(t % 2), 0, 0);
+      wait_lanes_idle();
+
+      // half the trials meet a nearly full bank
+      k0 = t % 2 == 0 ? 0 : rand_below(RS_TEST, 7);
+      k1 = t % 2 == 0 ? 0 : rand_below(RS_TEST, 7);
+      tag_go = new_tag();
+      for (int i = 0; i < k0; i++) push_update(0, hot, format_value(0), 0, 0);
+      for (int i = 0; i < k1; i++) push_update(1, hot, format_value(1), 0, 0);
+      for (int i = 0; i < 1 + t % 3; i++) begin
+        push_update(0, word, format_value(0), 0, tag_go);
+        push_update(1, word, format_value(1), 0, tag_go);
+      end
+      tick(rand_below(RS_TEST, 14));
+      tag_edge[tag_go] = cycle;
+    end
+    wait_lanes_idle();
+    note($sformatf("  formats %02b: %0d same-word pairs of different formats accepted in one cycle", ctrl_format, mixed_pairs - pairs_before));
+    if (final_rev && mixed_pairs == pairs_before) fail($sformatf("formats %02b: no same-word pair of different formats was accepted in one cycle", formats));
+  endtask
+
+  // Follow an update on one lane by one of the other format on the other lane, 0 to 9 cycles later
+  task automatic forward_gap_round(int first_lane, int first_word);
+    int seen [12];
+    int first_tag;
+    int second_tag;
+    int go;
+    int gap;
+    int previous;
+    longint start;
+    logic [9:0] word;
+    string text;
+    lanes_queue(100, 100);
+    for (int c = 0; c < 40; c++) push_update(c % 2, 10'(first_word + c), format_value(c % 2), 0, 0);
+    wait_lanes_idle();
+    foreach (seen[i]) seen[i] = 0;
+    for (int c = 0; c < 40; c++) begin
+      gap = c % 10;
+      word = 10'(first_word + c);
+      first_tag = new_tag();
+      second_tag = new_tag();
+      go = new_tag();
+      push_update(first_lane, word, format_value(first_lane), first_tag, gap == 0 ? go : 0);
+      push_update(1 - first_lane, word, format_value(1 - first_lane), second_tag, gap == 1 ? first_tag : go);
+      if (gap >= 2) begin
+        while (tag_edge[first_tag] < 0 && stall_reason == "") @(negedge clk);
+        tick(gap - 2);
+      end
+      tag_edge[go] = cycle;
+      start = cycle;
+      while (tag_edge[second_tag] < 0 && stall_reason == "") begin
+        @(negedge clk);
+        if (cycle - start > 400) timeout("the second update of a forwarding case");
+      end
+      gap = tag_edge[second_tag] - tag_edge[first_tag];
+      seen[gap < 0 ? 11 : (gap > 10 ? 10 : gap)]++;
+      tick(12);
+    end
+
+    // alternate the lanes on one word, each update offered as soon as the previous one is taken
+    word = 10'(first_word + 40);
+    previous = 0;
+    for (int i = 0; i < 24; i++) begin
+      first_tag = new_tag();
+      push_update((first_lane + i) % 2, word, format_value((first_lane + i) % 2), first_tag, previous);
+      previous = first_tag;
+    end
+    wait_lanes_idle();
+    text = "";
+    for (int i = 0; i < 10; i++) text = {text, $sformatf(" %0d", seen[i])};
+    note($sformatf("  lane %0d first: cases with the second update 0 to 9 cycles later:%s", first_lane, text));
+    for (int i = 0; i < 10; i++) if (seen[i] == 0) fail($sformatf("no forwarding case with the second update %0d cycles after the first", i));
+  endtask
+
+  // Add one group of packed special cases, one update per word, and compare the flags
+  task automatic format_special_group(logic [201:0] rows [], logic [1:0] flags, string what);
+    logic [31:0] value;
+    logic [9:0] word;
+    foreach (rows[i]) push_update(i % 2, rows[i][201:192], rows[i][127:64], 0, 0);
+    wait_lanes_idle();
+    if (final_rev) begin
+      foreach (rows[i]) begin
+        word = rows[i][201:192];
+        if (image[word] !== rows[i][63:0]) fail($sformatf("model check: %s word %0d is %016h, expected %016h", what, word, image[word], rows[i][63:0]));
+      end
+      if (exp_err[1:0] != flags) fail($sformatf("model check: %s flags %02b, expected %02b", what, exp_err[1:0], flags));
+    end
+    reg_read(REG_ERROR, value);
+    if (value[1:0] != exp_err[1:0]) fail($sformatf("%s: ERROR reads %04b, expected OVERFLOW and INVALID %02b", what, value[3:0], exp_err[1:0]));
+    note($sformatf("  %s: %0d words, ERROR reads %04b", what, rows.size(), value[3:0]));
+    clear_errors();
+  endtask
+
+  task automatic format_specials();
+    logic [201:0] quiet [];
+    logic [201:0] invalid [];
+    logic [201:0] overflow [];
+    logic [201:0] both [];
+
+    // word, loaded sum, addend and packed result
+    quiet = '{
+      {10'd960, 64'h3FC00000_00000001, 64'h7F800001_00000001, 64'h7FC00000_00000002},
+      {10'd961, 64'h7FC12345_3F800000, 64'h3F800000_40000000, 64'h7FC00000_40400000},
+      {10'd962, 64'h7F800000_3F800000, 64'h3F800000_33800000, 64'h7F800000_3F800000},
+      {10'd963, 64'h3F800001_FF800000, 64'h33800000_BF800000, 64'h3F800002_FF800000},
+      {10'd964, 64'h00800000_00C00000, 64'h80000001_80A00000, 64'h007FFFFF_00200000},
+      {10'd965, 64'h00400000_80000000, 64'h00400000_80000000, 64'h00800000_80000000},
+      {10'd966, 64'h40490FDB_00000000, 64'hC0490FDB_80000000, 64'h00000000_00000000},
+      {10'd967, 64'hFF800000_7F7FFFFF, 64'h3F800000_72FFFFFF, 64'hFF800000_7F7FFFFF},
+      {10'd968, 64'h7FC00001_12345678, 64'hFF800001_12345678, 64'h7FC00000_12B45678},
+      {10'd969, 64'h80000001_00000003, 64'h00000001_80000005, 64'h00000000_80000002},
+      {10'd970, 64'h7F800000_00FFFFFF, 64'h7F800000_80800000, 64'h7F800000_007FFFFF}};
+    invalid = '{
+      {10'd972, 64'h7F800000_3FA00000, 64'hFF800000_40200000, 64'h7FC00000_40700000},
+      {10'd973, 64'h3F800000_FF800000, 64'h3F800000_7F800000, 64'h40000000_7FC00000}};
+    overflow = '{
+      {10'd974, 64'h7F7FFFFF_3F800000, 64'h7F7FFFFF_3F800000, 64'h7F800000_40000000},
+      {10'd975, 64'h3F800000_7F7FFFFF, 64'h3F800000_73000000, 64'h40000000_7F800000},
+      {10'd976, 64'hFF7FFFFF_00000001, 64'hF3800000_00000001, 64'hFF800000_00000002}};
+    both = '{
+      {10'd978, 64'h7F800000_7F7FFFFF, 64'hFF800000_7F7FFFFF, 64'h7FC00000_7F800000}};
+
+    // load the running sums, keeping every other word
+    for (int w = 0; w < WORDS; w++) plan_sum[w] = image[w];
+    foreach (quiet[i]) plan_sum[quiet[i][201:192]] = quiet[i][191:128];
+    foreach (invalid[i]) plan_sum[invalid[i][201:192]] = invalid[i][191:128];
+    foreach (overflow[i]) plan_sum[overflow[i][201:192]] = overflow[i][191:128];
+    foreach (both[i]) plan_sum[both[i][201:192]] = both[i][191:128];
+    load_plan();
+    lanes_queue(100, 100);
+    format_special_group(quiet, 2'b00, "NaN, infinity, ties and subnormal results beside finite halves");
+    format_special_group(invalid, 2'b01, "infinity minus infinity in one half");
+    format_special_group(overflow, 2'b10, "overflow in one half");
+    format_special_group(both, 2'b11, "INVALID in one half and OVERFLOW in the other");
+  endtask
+
+  task automatic test_formats();
+    power_on(1'b0);
+    note($sformatf("formats: %s", final_rev ? string'("final revision, packed binary32 selected per lane") : string'("base revision, format bits ignored")));
+
+    note("formats: lane 0 backlog on one word, FORMAT0 flipped while it waits");
+    for (int t = 0; t < 8; t++) format_backlog_trial(t);
+    drain_pass(1'b0, SINK_ALWAYS, 100, "after the backlog trials");
+
+    note("formats: same-word pairs in one cycle, lane 0 packed and lane 1 binary64");
+    mixed_pair_round(2'b01, 40, 40);
+    note("formats: packed then binary64 on one word, and the reverse, 0 to 9 cycles apart");
+    forward_gap_round(0, 400);
+    forward_gap_round(1, 460);
+    note("formats: same-word pairs in one cycle, lane 0 binary64 and lane 1 packed");
+    mixed_pair_round(2'b10, 130, 40);
+    forward_gap_round(0, 520);
+    forward_gap_round(1, 580);
+    drain_pass(1'b1, SINK_RANDOM, 70, "after the mixed pairs, with clear");
+
+    note("formats: special values in one half beside a finite sum in the other, both lanes packed");
+    lanes_quiet();
+    write_formats(2'b11);
+    check_error();
+    clear_errors();
+    format_specials();
+
+    note("formats: random traffic while the formats change");
+    lanes_random(IDX_UNIFORM, VAL_MIXED, 90, 90);
+    lane_val_kind[1] = VAL_PACKED;
+    for (int i = 0; i < 6; i++) begin
+      tick(300);
+      change_formats_live(2'(i + 1));
+      lane_val_kind[0] = ctrl_format[0] ? VAL_PACKED : VAL_MIXED;
+      lane_val_kind[1] = ctrl_format[1] ? VAL_PACKED : VAL_MIXED;
+    end
+    lanes_quiet();
+    final_drain("formats");
+  endtask
+
   task automatic random_accumulate();
     int ended;
+    int length;
     longint start;
+    lanes_quiet();
+    if (final_rev && chance(RS_TEST, 50)) write_formats(2'(rand_below(RS_TEST, 4)));
     lane_idx_kind[0] = rand_below(RS_TEST, 3);
     lane_idx_kind[1] = rand_below(RS_TEST, 3);
-    lane_val_kind[0] = rand_below(RS_TEST, 2);
-    lane_val_kind[1] = rand_below(RS_TEST, 2);
+    for (int l = 0; l < 2; l++) begin
+      lane_val_kind[l] = rand_below(RS_TEST, final_rev ? 3 : 2);
+      if (lane_val_kind[l] == 2) lane_val_kind[l] = VAL_PACKED;
+    end
     lane_banks[0] = 4'(rand_range(RS_TEST, 1, 15));
     lane_banks[1] = 4'(rand_range(RS_TEST, 1, 15));
     hot_count = rand_range(RS_TEST, 1, 8);
@@ -3219,8 +3719,12 @@ module merrick_sau_tb;
     lane_wild_pct[1] = rand_below(RS_TEST, 4);
     lane_src[0] = chance(RS_TEST, 90) ? SRC_RANDOM : SRC_OFF;
     lane_src[1] = chance(RS_TEST, 90) ? SRC_RANDOM : SRC_OFF;
-    note($sformatf("  accumulate: index kinds %0d and %0d, valid %0d%% and %0d%%", lane_idx_kind[0], lane_idx_kind[1], lane_pct[0], lane_pct[1]));
-    tick(rand_range(RS_TEST, 200, 1200));
+    note($sformatf("  accumulate: index kinds %0d and %0d, valid %0d%% and %0d%%, formats %02b", lane_idx_kind[0], lane_idx_kind[1],
+                   lane_pct[0], lane_pct[1], ctrl_format));
+    length = rand_range(RS_TEST, 200, 1200);
+    tick(length / 2);
+    if (final_rev && chance(RS_TEST, 40)) change_formats_live(2'(rand_below(RS_TEST, 4)));
+    tick(length - length / 2);
     if (chance(RS_TEST, 25)) begin
       note("  DRAIN entered with the lanes still offering");
       sink_mode = rand_below(RS_TEST, 3);
@@ -3235,7 +3739,7 @@ module merrick_sau_tb;
       set_mode(ACCUMULATE, ctrl_cod);
       tick(rand_range(RS_TEST, 20, 200));
     end
-    lanes_off();
+    lanes_quiet();
   endtask
 
   task automatic random_load();
@@ -3323,7 +3827,7 @@ module merrick_sau_tb;
           tick(rand_range(RS_TEST, 5, 20));
           release_reset(1'b1);
           tick(FILL_CYCLES + 50);
-          lanes_off();
+          lanes_quiet();
         end
       endcase
     end
@@ -3353,6 +3857,13 @@ module merrick_sau_tb;
     err_event_edge[0] = -1000;
     err_event_edge[1] = -1000;
     for (int l = 0; l < 2; l++) begin
+      format_window_start[l] = -1;
+      format_window_end[l] = -1;
+      format_write_tx[l] = -1;
+      format_axi_reset[l] = 1'b0;
+      pins_filler[l] = 1'b0;
+    end
+    for (int l = 0; l < 2; l++) begin
       lane_src[l] = SRC_OFF;
       lane_pct[l] = 100;
       lane_idx_kind[l] = IDX_UNIFORM;
@@ -3369,7 +3880,7 @@ module merrick_sau_tb;
       "workload", "peak": watchdog_cycles = 30000;
       default: watchdog_cycles = 300000;
     endcase
-    test_known = test_name inside {"workload", "peak", "drain", "order", "hotword", "modes", "resets", "fp", "axi", "random"};
+    test_known = test_name inside {"workload", "peak", "drain", "order", "hotword", "modes", "resets", "fp", "axi", "random", "formats"};
     note($sformatf("run %s, seed %0d, clock period %.3f ns", test_name, seed, period_ns));
   end
 
@@ -3450,6 +3961,14 @@ module merrick_sau_tb;
     @(negedge clk);
     if (test_name == "random") begin
       test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(negedge clk);
+    if (test_name == "formats") begin
+      test_formats();
       test_done = 1'b1;
     end
   end
