@@ -161,3 +161,83 @@ held for the plan as written. The table gives what the design does now and the t
      - The interface page states that each write that changes the mode ends the running operation, and
        that the mode in ``CTRL`` when it has finished starts from beat 0. The design already did this.
      - ``test=modes`` (DRAIN and LOAD written away and back before the change completes)
+
+Final revision
+--------------
+
+The final revision's sections of the specification, with the packed adder's planned stages, were reviewed
+in the same way by a reviewer who had no part in them and who was given only the requirements and those
+sections. The cases worked were the format change while updates wait, a packed sum forwarded into a
+binary64 update of the same word and the reverse, a NaN or infinity in one half only, the E1 to E4 stages
+at the slow corner with the half-splitting selects, and the bank's and the top's area with the added
+cells. The first three showed no fault: a waiting update keeps the format of its handshake, a forwarded
+sum is 64 bits whatever its format (0x3F8000003F800000 plus binary64 1.0 gives 0x3FF02000007F0000), and
+bit 28 of both adder operands stops the low half's carry whatever bit 27 holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1, the high half's special values are not planned
+     - Only the low half had its own infinity and NaN tests. Read through the binary64 test, a high half
+       of +inf plus -MAX32 gives 0x73800000 instead of 0x7F800000, and a binary32 NaN 0x7FF00000 in the
+       high half sets the binary64 NaN over the whole word and clears the low half.
+     - high
+     - The high half's tests read the format's own fields through the format select, and the result
+       multiplexer overrides each half separately. The specification states both.
+     - ``tests/cases/fpadd_binary32.txt`` in the adder's unit bench, ``test=formats``
+   * - R3-2, a zero high half and its overflow at exponent 255 are not planned
+     - With ones below the high half in the count, (1.0f, 1.0f) + (-1.0f, 1.0f) could pack 0x32000000 in
+       the high half. MAX32 + MAX32 could pack 0x7FFFFFFF, a NaN, without OVERFLOW.
+     - high
+     - The left shifter moves no bit upward across the boundary, so a cancelled half has a clear hidden
+       bit and a zero exponent field. The high half's overflow compares the widened exponent with 255
+       before and after rounding.
+     - ``tests/cases/fpadd_binary32.txt``, random packed vectors in the adder's unit bench
+   * - R3-3, mask gates in series on the shifters' data path
+     - A mask gate in each of six shifter levels adds about 200 ps to E2 and 240 ps to E4 at the slow
+       corner, against stage slacks that the plan does not give.
+     - high
+     - Measured rather than assumed: the final bank's stages are timed at placement, global route and
+       sign-off, and the masks are folded into the shifter selects where a stage misses.
+     - Final bank placement and sign-off run records
+   * - R3-4, the bank density figures are below the measured base
+     - The plan gave 65% (69% final), and the routed base bank is already at 70.5%. The final bank comes
+       to 74 to 78% in an outline that cannot shrink the top's.
+     - medium
+     - The floorplan section gives the measured densities, and the final bank is placed and globally
+       routed in the base's outline before the outline is fixed for both revisions.
+     - Final bank placement run record
+   * - R3-5, the final utilization rests on the first outline estimate
+     - 52,000 cells at the measured 0.1386 um2 a cell on the real core of 16,587 um2 gives 57.0%, over
+       the 56% limit. The limit leaves 814 um2 of added cell area in all.
+     - low
+     - The size table gives the measured sizes of both revisions against the budget.
+     - ``make utilization REV=final``
+   * - R3-6, the edge at which a format write takes effect is not stated
+     - A binary64 update of 1.0 accepted in the cycle of a ``CTRL.FORMAT0`` write to a word holding 1.0
+       gives 0x4000000000000000 or 0x4070000000000000, depending on the reading.
+     - medium
+     - The interface page states that an update accepted at the edge that accepts the write takes the
+       old value, and later ones the new value, and that either reset clears both bits.
+     - ``test=formats``
+   * - R3-7, the overflow rule contradicts rounding to nearest
+     - MAX64 + 2^969 rounds to MAX64 with no flag, but the table's wording gives infinity.
+     - medium
+     - The rule is worded on the sum rounded with an unbounded exponent.
+     - ``tests/cases/fpadd_binary32.txt`` (largest finite plus less than half an ulp), ``test=fp``
+   * - R3-8, the flag for a NaN operand is stated for packed updates only
+     - A word loaded with a signalling binary64 NaN and updated with 1.0 may or may not set INVALID.
+     - low
+     - Both tables state that a quiet or signalling NaN operand gives the canonical NaN and no flag.
+     - ``test=fp``, ``tests/cases/fpadd_binary32.txt``
+   * - R3-9, the interface quotes throughput for four buffer entries
+     - The design is built with six entries.
+     - low
+     - The figure is quoted for six entries.
+     - ``test=workload``

@@ -240,7 +240,7 @@ The outcomes where requests meet are these:
    * - A hot word (every update to one word)
      - Correct, at one update every five cycles. The lanes deassert ready when the bank's buffer is full.
    * - Uniformly random words, both lanes always valid
-     - At least 1.8 updates per cycle sustained (about 2.0 with four buffer entries).
+     - At least 1.8 updates per cycle sustained (about 2.0 with the six buffer entries of this design).
    * - Lanes on different banks
      - Two updates per cycle (peak).
    * - Both lanes on one bank that has one free place, different words
@@ -370,12 +370,12 @@ even. The rules that you will meet are these:
      - +0.0
    * - (-0.0) + (-0.0)
      - -0.0
-   * - A finite sum beyond the largest finite value
+   * - Finite operands whose sum, rounded with an unbounded exponent, is beyond the largest finite value
      - Infinity of that sign, OVERFLOW set
    * - (+inf) + (-inf)
      - NaN, INVALID set
-   * - Any NaN operand
-     - NaN
+   * - Any NaN operand, quiet or signalling
+     - NaN, no flag
    * - Every NaN result
      - The canonical quiet NaN 0x7FF8000000000000
 
@@ -387,8 +387,10 @@ Packed binary32 (final revision)
 In the final revision an update accepted on lane ``n`` while ``CTRL.FORMATn`` is 1 is a packed update. Its
 64 bits are two binary32 values, the high half in bits 63:32 and the low half in bits 31:0, and each half is
 added to the same half of the word's sum. The format is taken at the handshake, so a later write to
-``CTRL.FORMATn`` does not change an update that was already accepted. Each half follows the table above
-with binary32 in place of binary64:
+``CTRL.FORMATn`` does not change an update that was already accepted. An update accepted at the core edge
+at which the AXI write to ``CTRL`` is accepted still takes the old value, and an update accepted at any
+later edge takes the new one. Both bits are 0 after either reset, because either reset returns ``CTRL``
+to its reset value. Each half follows the table above with binary32 in place of binary64:
 
 .. list-table::
    :header-rows: 1
@@ -403,11 +405,12 @@ with binary32 in place of binary64:
      - +0.0 (0x00000000)
    * - (-0.0) + (-0.0)
      - -0.0 (0x80000000)
-   * - A finite sum beyond the largest finite binary32 value
+   * - Finite operands whose sum, rounded with an unbounded exponent, is beyond the largest finite
+       binary32 value
      - Infinity of that sign, OVERFLOW set
    * - (+inf) + (-inf)
      - 0x7FC00000, INVALID set
-   * - Any NaN operand
+   * - Any NaN operand, quiet or signalling
      - 0x7FC00000, no flag
    * - Every NaN result
      - The canonical quiet NaN 0x7FC00000

@@ -545,8 +545,12 @@ would add about 45% to each adder and break the 56% utilization limit. The 56-bi
 field (53 bits and the guard, round and sticky bits) holds the high half's 24-bit significand and its
 three rounding bits in bits 55:29 and the low half's in bits 26:0. Bits 28:27 separate the halves. The high
 half keeps the binary64 carry position and so reuses the exponent logic and the floor of the leading-zero
-count of binary64, with its 8-bit exponent widened. The low half has exponent logic, a
-32-bit leading-zero count and a floor of its own.
+count of binary64, with its 8-bit exponent widened. Its zero, infinity and NaN tests read the format's own
+fields (exponent 0 or 255 and the 23-bit fraction), and its overflow test compares the widened exponent
+with 255 before and after rounding. The low half has exponent logic, special-value tests, a 32-bit
+leading-zero count and a floor of its own. A half that cancels exactly is zero after normalization,
+because the left shifter moves no bit upward across the halves' boundary, so its hidden bit is clear and
+its exponent field is 0.
 
 .. table:: Packed path by stage (final revision)
 

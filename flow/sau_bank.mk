@@ -14,6 +14,7 @@ BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(BANK_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(BANK_DIR))/orfs \
+  REV=$(REV) \
   NUM_CORES=$(BANK_CORES) \
   DONT_USE_CELLS='$(BANK_DONT_USE)'
 BANK_RESULTS = $(BANK_DIR)/orfs/results/asap7/sau_bank/base
@@ -23,7 +24,7 @@ BANK_REPORTS = $(BANK_DIR)/orfs/reports/asap7/sau_bank/base
 BANK_OPENROAD = BANK_DIR=$(abspath $(BANK_DIR)) PLATFORM_DIR=$(BANK_PLATFORM) \
   openroad -exit -no_init -threads $(BANK_CORES)
 
-# Committed inputs, whose content starts a stage
+# Committed inputs, whose content starts a stage. Each revision builds in a folder of its own.
 BANK_RTL := $(addprefix rtl/,$(shell grep -o '[a-z0-9_]*\.sv' $(BANK_FLOW)/config.mk))
 BANK_SYNTH_INPUTS := $(BANK_RTL) $(BANK_FLOW)/config.mk constraints/sau_bank.func.sdc
 BANK_COMMON := flow/outline.tcl $(BANK_FLOW)/corners.tcl constraints/sau_bank.func.sdc constraints/sau_bank.shift.sdc

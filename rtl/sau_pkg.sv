@@ -38,5 +38,6 @@ package sau_pkg;
 
   // binary64 constants
   localparam logic [63:0] CANONICAL_NAN = 64'h7FF8_0000_0000_0000;
+  localparam logic [31:0] CANONICAL_NAN32 = 32'h7FC0_0000;
 
 endpackage

@@ -19,6 +19,11 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   sau_bank.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/sau_bank.func.sdc
 
+# revision
+ifeq ($(REV),final)
+export VERILOG_DEFINES = -D SAU_REV_FINAL
+endif
+
 # Register file macro, a black box with its own views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
