@@ -617,8 +617,9 @@ page, independently of the RTL, and compares the drained beats with the referenc
                        the number of updates still waiting. Same-word pairs of the two formats
                        in one cycle, a packed and a binary64 update on one word 0 to 9 cycles
                        apart in both orders, and NaN, infinity, overflow and subnormal results
-                       in one half beside a finite sum in the other, with their flags. The base
-                       revision runs the same traffic in binary64.
+                       in one half beside a finite sum in the other, with their flags. Three
+                       loaded rounds of one packed addition per word, and random traffic while
+                       the format bits change. The base revision runs it all in binary64.
    ==================  ========================================================================
 
 The bank's unit bench (``tb/unit/sau_bank_tb.sv``) asserts the nine-cycle latency without contention,

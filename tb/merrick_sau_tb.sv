@@ -1426,9 +1426,10 @@ module merrick_sau_tb;
     reg_write(REG_CTRL, {22'h0, ctrl_format, 3'b000, cod, 2'b00, mode});
   endtask
 
-  // Write the format bits with the lanes quiet, keeping the mode
+  // Write the format bits with the lanes quiet, keeping the mode, and let the change settle
   task automatic write_formats(logic [1:0] formats);
     reg_write(REG_CTRL, {22'h0, formats, 3'b000, ctrl_cod, 2'b00, ctrl_mode});
+    tick(3);
   endtask
 
   // Change the format bits with random traffic running. A lane whose bit changes offers only +0.0 fillers
@@ -3611,7 +3612,7 @@ module merrick_sau_tb;
     end
     reg_read(REG_ERROR, value);
     if (value[1:0] != exp_err[1:0]) fail($sformatf("%s: ERROR reads %04b, expected OVERFLOW and INVALID %02b", what, value[3:0], exp_err[1:0]));
-    note($sformatf("  %s: %0d words, ERROR reads %04b", what, rows.size(), value[3:0]));
+    note($sformatf("  %s: words %0d to %0d, ERROR reads %04b", what, rows[0][201:192], rows[rows.size() - 1][201:192], value[3:0]));
     clear_errors();
   endtask
 
@@ -3642,9 +3643,10 @@ module merrick_sau_tb;
       {10'd975, 64'h3F800000_7F7FFFFF, 64'h3F800000_73000000, 64'h40000000_7F800000},
       {10'd976, 64'hFF7FFFFF_00000001, 64'hF3800000_00000001, 64'hFF800000_00000002}};
     both = '{
-      {10'd978, 64'h7F800000_7F7FFFFF, 64'hFF800000_7F7FFFFF, 64'h7FC00000_7F800000}};
+      {10'd978, 64'h7F800000_7F7FFFFF, 64'hFF800000_7F7FFFFF, 64'h7FC00000_7F800000},
+      {10'd979, 64'h7F7FFFFF_FF800000, 64'h7F7FFFFF_7F800000, 64'h7F800000_7FC00000}};
 
-    // load the running sums, keeping every other word
+    // load the running sums, keeping the other words
     for (int w = 0; w < WORDS; w++) plan_sum[w] = image[w];
     foreach (quiet[i]) plan_sum[quiet[i][201:192]] = quiet[i][191:128];
     foreach (invalid[i]) plan_sum[invalid[i][201:192]] = invalid[i][191:128];
@@ -3656,6 +3658,85 @@ module merrick_sau_tb;
     format_special_group(invalid, 2'b01, "infinity minus infinity in one half");
     format_special_group(overflow, 2'b10, "overflow in one half");
     format_special_group(both, 2'b11, "INVALID in one half and OVERFLOW in the other");
+  endtask
+
+  // Draw a binary32 half of any class, often at the ends of the range
+  function automatic logic [31:0] plan_half();
+    logic [31:0] x;
+    x = 32'(rand64(RS_TEST));
+    case (rand_below(RS_TEST, 12))
+      0: return {x[31], 8'hFF, rand_below(RS_TEST, 2) == 0 ? 23'h0 : x[22:0]};
+      1: return {x[31], 8'h00, x[22:0] >> rand_below(RS_TEST, 23)};
+      2: return {x[31], 8'(rand_range(RS_TEST, 1, 3)), x[22:0]};
+      3: return {x[31], 8'(rand_range(RS_TEST, 250, 254)), x[22:0]};
+      4: return {x[31], 31'h0};
+      default: return x;
+    endcase
+  endfunction
+
+  // Draw the other half: near cancellation, a sparse value 0 to 29 binades lower, an exact tie, the same value or any
+  function automatic logic [31:0] plan_partner(logic [31:0] a);
+    logic [31:0] x;
+    int exponent;
+    x = 32'(rand64(RS_TEST));
+    exponent = int'(a[30:23]);
+    case (rand_below(RS_TEST, 8))
+      0: return (a ^ 32'h8000_0000) + 32'(rand_range(RS_TEST, -4096, 4095));
+      1: begin
+        exponent = exponent - rand_below(RS_TEST, 30);
+        case (rand_below(RS_TEST, 4))
+          0: x[22:0] = 23'h0;
+          1: x[22:0] = 23'h1 << rand_below(RS_TEST, 23);
+          2: x[22:0] = 23'h7F_FFFF;
+          default: ;
+        endcase
+        return {x[31], 8'(exponent < 0 ? 0 : exponent), x[22:0]};
+      end
+      2: return exponent > 24 ? {a[31], 8'(exponent - 24), 23'h0} : plan_half();
+      3: return a;
+      default: return plan_half();
+    endcase
+  endfunction
+
+  // Load a packed sum into every word, add one packed update to each, then drain and compare
+  task automatic packed_plan_round(int round);
+    logic [31:0] first;
+    logic [31:0] second;
+    int counts [4];
+    logic [31:0] half;
+    for (int w = 0; w < WORDS; w++) begin
+      for (int h = 0; h < 2; h++) begin
+        first = plan_half();
+        second = plan_partner(first);
+        if (random_sign()) begin
+          plan_sum[w][32 * h +: 32] = first;
+          plan_addend[w][32 * h +: 32] = second;
+        end else begin
+          plan_sum[w][32 * h +: 32] = second;
+          plan_addend[w][32 * h +: 32] = first;
+        end
+      end
+    end
+    load_plan();
+    lanes_queue(100, 100);
+    for (int w = 0; w < WORDS; w++) push_update((w / 2 % 2) ^ (round % 2), 10'(w), plan_addend[w], 0, 0);
+    wait_lanes_idle();
+
+    // count subnormal, zero, infinite and NaN halves in the model
+    foreach (counts[i]) counts[i] = 0;
+    for (int w = 0; w < WORDS; w++) begin
+      for (int h = 0; h < 2; h++) begin
+        half = image[w][32 * h +: 32];
+        if (half[30:23] == 8'h00 && half[22:0] != 23'h0) counts[0]++;
+        if (half[30:0] == 31'h0) counts[1]++;
+        if (half[30:0] == INF32_MAGNITUDE) counts[2]++;
+        if (is_nan32(half)) counts[3]++;
+      end
+    end
+    note($sformatf("  packed round %0d: %0d subnormal, %0d zero, %0d infinite and %0d NaN halves", round, counts[0], counts[1], counts[2], counts[3]));
+    drain_pass(1'b0, SINK_ALWAYS, 100, $sformatf("packed round %0d", round));
+    check_error();
+    clear_errors();
   endtask
 
   task automatic test_formats();
@@ -3683,6 +3764,8 @@ module merrick_sau_tb;
     check_error();
     clear_errors();
     format_specials();
+    note("formats: one packed addition per word, near cancellation, ties, shifts of 0 to 29 and special halves");
+    for (int r = 0; r < 3; r++) packed_plan_round(r);
 
     note("formats: random traffic while the formats change");
     lanes_random(IDX_UNIFORM, VAL_MIXED, 90, 90);
