@@ -3,11 +3,11 @@
 REV ?= base
 BUILD ?= build/$(REV)
 NUM_CORES ?= 4
-SIGNOFF_OUT ?= build/signoff-runs
+SIGNOFF_OUT ?= $(BUILD)/signoff-runs
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed signoff signoff-flow bank-views-placed top-place-early handoff bump-points
+.PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
 
 help:
 	@echo "make test           CI checks: lock, design, bench, mutants, unit benches, bank placement, early sign-off"
@@ -70,18 +70,29 @@ CI_STEPS = bench mutants unit bank-place top-place-early early checks checks-bad
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
-test: ci
+# both revisions side by side
+test:
+	scripts/revisions.sh ci base final
 
-# Full sign-off: both levels to GDS, the sign-off command at each level (the bank first, since the
-# top's levels check reads its report), then the project's own checks on the final databases.
-# It takes hours and runs outside CI.
+# Full sign-off of one revision: both levels to GDS, the sign-off command at each level (the bank
+# first, since the top's levels check reads its report), then the project's own checks on the final
+# databases. It takes hours and runs outside CI.
 signoff-flow: bank-final bank-views top-final
 
-signoff: signoff-flow
+signoff-revision: signoff-flow
 	status=0; \
 	signoff run signoff/sau_bank.toml -D rev=$(REV) -j $(NUM_CORES) || status=1; \
 	signoff run signoff/merrick_sau.toml -D rev=$(REV) -j $(NUM_CORES) || status=1; \
 	STAGE=6_final scripts/run_steps.sh checks layout-checks checks-bad layout-checks-bad || status=1; \
+	exit $$status
+
+# Both revisions: the flows side by side, then sign-off side by side, since the final revision's
+# frozen tables read the base revision's routed databases, and then the floorplan match
+signoff:
+	status=0; \
+	scripts/revisions.sh signoff-flow base final || status=1; \
+	scripts/revisions.sh signoff-revision base final || status=1; \
+	scripts/run_steps.sh revisions-match revisions-match-bad || status=1; \
 	exit $$status
 
 # Hand-off views of the routed revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode

@@ -2,7 +2,8 @@
 
 # Read the settings
 # BAD_KIND names the fault: core (a shorter top core), pin (a lane pin on the east edge),
-# macro (SRAM 0 of the bank unmirrored) or slvt (two cells in five of the bank made SLVT).
+# macro (SRAM 0 of the bank unmirrored), moved (bank 1 of the top one site east) or slvt (two
+# cells in five of the bank made SLVT).
 set kind $::env(BAD_KIND)
 set source $::env(BAD_IN)
 set target $::env(BAD_OUT)
@@ -45,6 +46,20 @@ if {$kind eq "core"} {
   $sram setLocation [lindex $location 0] [lindex $location 1]
   $sram setPlacementStatus $status
   puts "[$sram getName] now [$sram getOrient]"
+} elseif {$kind eq "moved"} {
+  # Move bank 1 one site east
+  set bank [$block findInst u_bank1]
+  if {$bank eq "NULL"} {
+    puts "ERROR no instance u_bank1"
+    exit 1
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$bank getLocation] x y
+  set status [$bank getPlacementStatus]
+  $bank setPlacementStatus PLACED
+  $bank setLocation [expr {$x + $site_width}] $y
+  $bank setPlacementStatus $status
+  puts "[$bank getName] moved from x [expr {double($x) / $dbu}] to [expr {double($x + $site_width) / $dbu}] um"
 } elseif {$kind eq "slvt"} {
   # Swap two of every five logic cells for the SLVT cell of the same function
   read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef

@@ -18,14 +18,14 @@ checks-bad: four-state-bad utilization-bad vt-share-bad floorplan-check-bad
 
 # Four-state reset simulation of the RTL
 four-state:
-	FOUR_STATE_BUILD=$(CHECKS_DIR)/four-state bash scripts/four_state.sh
+	REV=$(REV) FOUR_STATE_BUILD=$(CHECKS_DIR)/four-state bash scripts/four_state.sh
 
 # Leave each reset unasserted in turn, which must leave outputs unknown
 four-state-bad:
 	$(EXPECT_FAIL) 'ERROR s_axi_(bresp|rresp) is x' -- \
-	  env FOUR_STATE_BUILD=$(CHECKS_DIR)/four-state-bad bash scripts/four_state.sh '+scenario=resets +skip_reset=axi'
+	  env REV=$(REV) FOUR_STATE_BUILD=$(CHECKS_DIR)/four-state-bad bash scripts/four_state.sh '+scenario=resets +skip_reset=axi'
 	$(EXPECT_FAIL) 'ERROR (sp_out_valid|upd0_ready) is x' -- \
-	  env FOUR_STATE_BUILD=$(CHECKS_DIR)/four-state-bad bash scripts/four_state.sh '+scenario=resets +skip_reset=core'
+	  env REV=$(REV) FOUR_STATE_BUILD=$(CHECKS_DIR)/four-state-bad bash scripts/four_state.sh '+scenario=resets +skip_reset=core'
 
 # Utilization of cells and SRAMs over the top's core
 utilization:
@@ -59,6 +59,21 @@ floorplan-check-bad:
 	BAD_KIND=macro BAD_IN=$(BUILD)/sau_bank/$(STAGE).odb BAD_OUT=$(CHECKS_DIR)/bad/sau_bank_macro.odb $(BAD_DATABASE)
 	$(EXPECT_FAIL) '^FAIL +SRAM 0 R0' -- \
 	  env FP_BANK_DB=$(CHECKS_DIR)/bad/sau_bank_macro.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# Same outline and the same bank and SRAM places and orientations in both revisions' databases
+REVISIONS_ENV = STAGE=$(STAGE) MATCH_TOP_A=build/base/merrick_sau/$(STAGE).odb MATCH_TOP_B=build/final/merrick_sau/$(STAGE).odb \
+  MATCH_BANK_A=build/base/sau_bank/$(STAGE).odb MATCH_BANK_B=build/final/sau_bank/$(STAGE).odb
+.PHONY: revisions-match revisions-match-bad
+revisions-match revisions-match-bad: STAGE = 6_final
+
+revisions-match:
+	$(REVISIONS_ENV) openroad -exit -no_init scripts/compare_revisions.tcl
+
+# Move bank 1 of the final revision's top one site east
+revisions-match-bad:
+	BAD_KIND=moved BAD_IN=build/final/merrick_sau/$(STAGE).odb BAD_OUT=build/final/checks/bad/merrick_sau_moved.odb $(BAD_DATABASE)
+	$(EXPECT_FAIL) '^FAIL +merrick_sau u_bank1: ' -- \
+	  env $(REVISIONS_ENV) MATCH_TOP_B=build/final/checks/bad/merrick_sau_moved.odb openroad -exit -no_init scripts/compare_revisions.tcl
 
 # Layout checks over both levels
 # Each reads the netlists of both levels at STAGE, which is 6_final unless given on the command

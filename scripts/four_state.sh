@@ -29,22 +29,26 @@ version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1
 [ "$version" -ge 13 ] || fail "iverilog $(command -v iverilog) is version $version, 13 or later is needed"
 echo "iverilog $(command -v iverilog), version $version"
 
-# List the sources from the design file
-[ -f designs/merrick_sau.json ] || fail "designs/merrick_sau.json is missing"
+# List the sources from the revision's design file
+rev=${REV:-base}
+design=designs/merrick_sau.$rev.json
+defines=()
+[ "$rev" = final ] && defines=(-DSAU_REV_FINAL)
+[ -f "$design" ] || fail "$design is missing"
 [ -f "$cells" ] || fail "clock gate model $cells is missing"
-mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/merrick_sau.json)
-[ ${#sources[@]} -gt 0 ] || fail "cannot read the file list of designs/merrick_sau.json"
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[ ${#sources[@]} -gt 0 ] || fail "cannot read the file list of $design"
 for file in "${sources[@]}" model/fakeregfile_128x64.v tb/four_state_tb.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
-echo "${#sources[@]} RTL files, register file model, ICGx1_ASAP7_75t_R from the kit's SEQ RVT model"
+echo "revision $rev: ${#sources[@]} RTL files, register file model, ICGx1_ASAP7_75t_R from the kit's SEQ RVT model"
 
 # Compile
 # The kit's cell file is read as a library, so only the clock gate is taken from it. Icarus
 # notes that it ignores some specify paths of the file and some constant selects in the RTL's
 # sensitivity lists, neither of which changes the function.
 mkdir -p "$build"
-if ! iverilog -g2012 -o "$build/four_state_tb" -s four_state_tb \
+if ! iverilog -g2012 "${defines[@]}" -o "$build/four_state_tb" -s four_state_tb \
     "${sources[@]}" model/fakeregfile_128x64.v tb/four_state_tb.sv -l "$cells" > "$build/compile.log" 2>&1; then
   grep -v 'sorry:' "$build/compile.log" | head -n 20
   fail "compilation failed, see $build/compile.log"

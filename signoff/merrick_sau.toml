@@ -1,7 +1,7 @@
 # Merrick-SAU top level
 include = ["signoff/merrick_sau.limits.toml", "signoff/merrick_sau.$rev.toml"]
 name = "merrick_sau-$rev"
-design = "designs/merrick_sau.json"
+design = "designs/merrick_sau.$rev.json"
 patience = 3
 
 [vars]

@@ -1,7 +1,7 @@
 # Merrick-SAU bank partition
-include = "signoff/sau_bank.limits.toml"
+include = ["signoff/sau_bank.limits.toml", "signoff/sau_bank.$rev.toml"]
 name = "sau_bank-$rev"
-design = "designs/sau_bank.json"
+design = "designs/sau_bank.$rev.json"
 patience = 2
 
 [vars]
