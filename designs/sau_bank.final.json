@@ -51,7 +51,8 @@
       "+test=fp +seed=8",
       "+test=axi +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=formats +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
