@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 help:
 	@echo "make test           CI checks: lock, design, bench, mutants, unit benches, bank placement, early sign-off"
 	@echo "make bench          signoff --only lock,design,bench at both levels"
-	@echo "make unit           unit benches of the adder and the bank, reference model self-test"
+	@echo "make unit           unit benches of the adder in both revisions and the bank, reference model self-test"
 	@echo "make model          protocol models (rumur), outside CI"
 	@echo "make bank-place     bank partition through placement"
 	@echo "make top-place      top level through placement"
@@ -32,9 +32,10 @@ mutants:
 	signoff run signoff/merrick_sau.toml -D rev=$(REV) --only mutants,coverage --out $(SIGNOFF_OUT)/merrick_sau-mutants
 	signoff run signoff/sau_bank.toml -D rev=$(REV) --only mutants,coverage --out $(SIGNOFF_OUT)/sau_bank-mutants
 
-# the bank at the chosen CB_ENTRIES and at 2 (DR-2)
+# the adder in both revisions, the bank at the chosen CB_ENTRIES and at 2 (DR-2)
 unit:
-	FPADD_BUILD=$(abspath $(BUILD))/unit/fpadd bash tb/unit/run_fpadd.sh
+	REV=base FPADD_BUILD=$(abspath $(BUILD))/unit/fpadd bash tb/unit/run_fpadd.sh
+	REV=final FPADD_BUILD=$(abspath $(BUILD))/unit/fpadd bash tb/unit/run_fpadd.sh
 	SAU_BANK_BUILD=$(abspath $(BUILD))/unit/bank bash tb/unit/run_bank.sh
 	SAU_BANK_BUILD=$(abspath $(BUILD))/unit/bank bash tb/unit/run_bank.sh 2
 	$(PYTHON) model/sau_ref.py --selftest

@@ -3,13 +3,22 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${FPADD_BUILD:-/var/cache/merrick-sau/fpadd/unit}
+rev=${REV:-base}
+build=${FPADD_BUILD:-/var/cache/merrick-sau/fpadd/unit}/$rev
+cases=${FPADD_CASES:-$root/tests/cases/fpadd_binary32.txt}
 seed=${SEED:-1}
 mkdir -p "$build"
 
+# pick the revision
+case "$rev" in
+  base) defines="" ;;
+  final) defines="+define+SAU_REV_FINAL" ;;
+  *) echo "unknown revision $rev"; echo "UNIT FAIL"; exit 1 ;;
+esac
+
 # build the bench
-echo "building in $build"
-verilator --binary --timing -j 0 \
+echo "building the $rev revision in $build"
+verilator --binary --timing -j 0 $defines \
   --top-module sau_fpadd_tb \
   --Mdir "$build/obj" -o sau_fpadd_tb \
   -CFLAGS -O2 \
@@ -20,7 +29,8 @@ verilator --binary --timing -j 0 \
   > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "UNIT FAIL"; exit 1; }
 
 # run it and keep the log
-echo "running with seed $seed"
-"$build/obj/sau_fpadd_tb" +verilator+quiet +seed="$seed" | sed '/^- .*: Verilog \$finish$/d' | tee "$build/run.log"
+echo "running with seed $seed and the cases in $cases"
+"$build/obj/sau_fpadd_tb" +verilator+quiet +seed="$seed" +cases="$cases" ${FPADD_LOG:++log=$FPADD_LOG} \
+  | sed '/^- .*: Verilog \$finish$/d' | tee "$build/run.log"
 verdict=$(grep -E '^UNIT (PASS|FAIL)$' "$build/run.log" | tail -n 1 || true)
 test "$verdict" = "UNIT PASS"
