@@ -5,8 +5,6 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rev=${REV:-base}
 build=${FPADD_BUILD:-/var/cache/merrick-sau/fpadd/unit}/$rev
-cases=${FPADD_CASES:-$root/tests/cases/fpadd_binary32.txt}
-seed=${SEED:-1}
 mkdir -p "$build"
 
 # pick the revision
@@ -28,7 +26,9 @@ verilator --binary --timing -j 0 $defines \
   "$root/tb/unit/sau_fpadd_tb.sv" \
   > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "UNIT FAIL"; exit 1; }
 
-# run it and keep the log
+# run it and keep the log, and write every issued vector to FPADD_LOG when it is set
+cases=${FPADD_CASES:-$root/tests/cases/fpadd_binary32.txt}
+seed=${SEED:-1}
 echo "running with seed $seed and the cases in $cases"
 "$build/obj/sau_fpadd_tb" +verilator+quiet +seed="$seed" +cases="$cases" ${FPADD_LOG:++log=$FPADD_LOG} \
   | sed '/^- .*: Verilog \$finish$/d' | tee "$build/run.log"
