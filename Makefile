@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 help:
 	@echo "make test           CI checks: lock, design, bench, mutants, unit benches, bank placement, early sign-off"
 	@echo "make bench          signoff --only lock,design,bench at both levels"
-	@echo "make unit           unit benches of the adder in both revisions and the bank, reference model self-test"
+	@echo "make unit           unit benches of the adder (of REV) and the bank, reference model self-test"
 	@echo "make model          protocol models (rumur), outside CI"
 	@echo "make bank-place     bank partition through placement"
 	@echo "make top-place      top level through placement"
@@ -34,8 +34,7 @@ mutants:
 
 # the adder in both revisions, the bank at the chosen CB_ENTRIES and at 2 (DR-2)
 unit:
-	REV=base FPADD_BUILD=$(abspath $(BUILD))/unit/fpadd bash tb/unit/run_fpadd.sh
-	REV=final FPADD_BUILD=$(abspath $(BUILD))/unit/fpadd bash tb/unit/run_fpadd.sh
+	REV=$(REV) FPADD_BUILD=$(abspath $(BUILD))/unit/fpadd bash tb/unit/run_fpadd.sh
 	SAU_BANK_BUILD=$(abspath $(BUILD))/unit/bank bash tb/unit/run_bank.sh
 	SAU_BANK_BUILD=$(abspath $(BUILD))/unit/bank bash tb/unit/run_bank.sh 2
 	$(PYTHON) model/sau_ref.py --selftest

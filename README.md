@@ -58,7 +58,7 @@ placed levels, and the project's own floorplan and scan check. Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's bench check at both levels |
-| `make unit` | unit benches of the adder in both revisions and the bank, reference model self-test |
+| `make unit` | unit benches of the adder (of REV) and the bank, reference model self-test |
 | `make model` | the two Murphi protocol models (needs the Debian package `rumur`; outside CI) |
 | `make bank-place`, `make top-place` | each level through placement, into `build/base/` |
 | `make early` | `signoff --early` on both placed levels |
