@@ -95,18 +95,22 @@ signoff:
 	scripts/run_steps.sh revisions-match revisions-match-bad || status=1; \
 	exit $$status
 
-# Hand-off views of the routed revision: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
+# Hand-off views of the routed revision: database, GDS, LEF, Liberty per corner, netlist, SPEF and
+# SDC per mode, each named by revision so that both sets can sit side by side
 HANDOFF = build/handoff/$(REV)
+HANDOFF_NAME = $(HANDOFF)/merrick_sau_$(REV)
 handoff: signoff-flow flow/handoff.tcl
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/merrick_sau/6_final.gds $(HANDOFF)/merrick_sau.gds
-	cat $(BUILD)/merrick_sau/6_final.v $(BUILD)/sau_bank/6_final.v > $(HANDOFF)/merrick_sau.v
-	cp $(BUILD)/merrick_sau/6_final.spef $(HANDOFF)/merrick_sau.spef
-	cp $(BUILD)/sau_bank/6_final.spef $(HANDOFF)/sau_bank.spef
-	cp constraints/merrick_sau.func.sdc $(HANDOFF)/merrick_sau_func.sdc
-	cp constraints/merrick_sau.shift.sdc $(HANDOFF)/merrick_sau_shift.sdc
+	cp $(BUILD)/merrick_sau/6_final.odb $(HANDOFF_NAME).odb
+	cp $(BUILD)/sau_bank/6_final.odb $(HANDOFF)/sau_bank_$(REV).odb
+	cp $(BUILD)/merrick_sau/6_final.gds $(HANDOFF_NAME).gds
+	cat $(BUILD)/merrick_sau/6_final.v $(BUILD)/sau_bank/6_final.v > $(HANDOFF_NAME).v
+	cp $(BUILD)/merrick_sau/6_final.spef $(HANDOFF_NAME).spef
+	cp $(BUILD)/sau_bank/6_final.spef $(HANDOFF)/sau_bank_$(REV).spef
+	cp constraints/merrick_sau.func.sdc $(HANDOFF_NAME)_func.sdc
+	cp constraints/merrick_sau.shift.sdc $(HANDOFF_NAME)_shift.sdc
 	for view in abstract slow typical fast; do \
-	  TOP_DIR=$(abspath $(BUILD))/merrick_sau HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=$$view \
+	  TOP_DIR=$(abspath $(BUILD))/merrick_sau HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=$$view REV=$(REV) \
 	  BANK_VIEWS=$(abspath $(BUILD))/sau_bank PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(HANDOFF)/views_$$view.log flow/handoff.tcl || exit 1; \
 	done

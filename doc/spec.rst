@@ -288,26 +288,35 @@ bank must accept two updates per cycle, because with one the figure falls below 
 Size
 ----
 
-.. table:: Planned size
+The plan's estimates and the measured sizes at the first synthesis of each revision, with ``CB_ENTRIES``
+at 6, are these:
 
-   ===============================================  ===================
-   Part                                             Cells (estimate)
-   ===============================================  ===================
-   ``sau_fpadd``                                    6,500
-   Window, hazard, store and loop registers         4,000
-   ``sau_bank``, one copy                           10,500
-   Top logic                                        6,000
-   All levels, base revision                        48,000
-   All levels, final revision                       52,000
-   ===============================================  ===================
+.. table:: Size, planned and measured at synthesis
 
-``CB_ENTRIES`` moves the size more than any other choice. One entry costs about 300 cells in each bank, so
-1,200 cells in all. It is set after the first synthesis to the value between two and six that brings the
-total nearest 48,000 cells. The first synthesis gave 44,865 cells in all with six entries (about 513 cells
-for each entry in each bank), so ``CB_ENTRIES`` is 6, and the unit stays about 3,100 cells under the
-estimate. Measured counts are listed in the run records. With two entries the sustained rate is 1.90
-updates per cycle and the peak run reaches 1.996, short of 2.0, so the bottom of the accepted range does
-not meet the peak figure.
+   ===============================================  ===================  ===================
+   Part                                             Planned (cells)      Measured (cells)
+   ===============================================  ===================  ===================
+   ``sau_fpadd``, base                              6,500                3,867
+   ``sau_fpadd``, final                                                  4,779
+   ``sau_bank``, one copy, base                     10,500               9,933
+   ``sau_bank``, one copy, final                                         10,845
+   Top logic, base                                  6,000                5,222
+   Top logic, final                                                      5,280
+   All levels, base revision                        48,000               44,954
+   All levels, final revision                       52,000               48,660
+   ===============================================  ===================  ===================
+
+``CB_ENTRIES`` moves the size more than any other choice. It was set after the first synthesis to the
+value between two and six that brings the total nearest 48,000 cells. One entry costs about 513 cells in
+each bank, against the 300 planned, and six entries still leave the unit about 3,000 cells under the
+estimate. No logic is added to close the gap. With two entries the sustained rate is 1.90 updates per
+cycle and the peak run reaches 1.996, short of 2.0, so the bottom of the accepted range does not meet
+the peak figure.
+
+The final revision adds 3,706 cells (8.2%), 3,648 of them in the four adders, close to the 8% that was
+expected. Its standard-cell area grows by 432 um2 in the banks and 4 um2 at the top, against the 814 um2
+that the 56% utilization limit leaves in the fixed outline. The base's top count includes the AXI and
+reset corrections made after the first synthesis (44,865 cells then).
 
 Clocks and resets
 -----------------
@@ -420,9 +429,9 @@ aside, and the SRAMs of both levels, over the top's core area.
    West column for the top logic                    30 by 155 um
    ===============================================  ===========================
 
-The final revision fits the same outline below its 56% limit. At these sizes a bank holds its cells and
-macros at about 65% density (about 69% in the final revision), while the west column is sparse (about
-17%) and takes the fan-out wiring from the west edge to the banks.
+The final revision fits the same outline below its 56% limit. After placement a bank holds its cells
+and macros at 66.2% density in the base revision and 70.7% in the final one, while the west column is
+sparse and takes the fan-out wiring from the west edge to the banks.
 
 Placement
 ~~~~~~~~~
