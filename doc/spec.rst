@@ -613,7 +613,10 @@ page, independently of the RTL, and compares the drained beats with the referenc
                        a write in the same cycle.
    ``test=random``     Long mixed random traffic in every mode, two seeds. In the final revision
                        the format bits also change, between phases and with the lanes running.
-   ``test=formats``    ``CTRL.FORMAT0`` flipped while a lane 0 backlog waits on one word, with
+   ``test=formats``    Each lane valid in every cycle while its format bit is written to 1 and
+                       back to 0, one word per update, with the format of each update read from
+                       its drained sum and printed by edge offset from the write's acceptance.
+                       ``CTRL.FORMAT0`` flipped while a lane 0 backlog waits on one word, with
                        the number of updates still waiting. Same-word pairs of the two formats
                        in one cycle, a packed and a binary64 update on one word 0 to 9 cycles
                        apart in both orders, and NaN, infinity, overflow and subnormal results

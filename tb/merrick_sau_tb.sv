@@ -22,12 +22,14 @@ module merrick_sau_tb;
   localparam logic [63:0] POS_INF = 64'h7FF0_0000_0000_0000;
   localparam logic [63:0] NEG_INF = 64'hFFF0_0000_0000_0000;
   localparam logic [63:0] ONE = 64'h3FF0_0000_0000_0000;
+  localparam logic [63:0] TWO = 64'h4000_0000_0000_0000;
   localparam logic [63:0] TWO_POW_53 = 64'h4340_0000_0000_0000;
   localparam logic [63:0] MINUS_TWO_POW_53 = 64'hC340_0000_0000_0000;
 
   // binary32 values
   localparam logic [31:0] CANONICAL_NAN32 = 32'h7FC0_0000;
   localparam logic [30:0] INF32_MAGNITUDE = 31'h7F80_0000;
+  localparam logic [63:0] ONE_PLUS_ONE_PACKED = 64'h4070_0000_0000_0000;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -211,8 +213,6 @@ module merrick_sau_tb;
   logic [1:0] ctrl_format = 2'b00;
   longint format_window_start [2];
   longint format_window_end [2];
-  int format_write_tx [2];
-  bit format_axi_reset [2];
   bit final_rev = 1'b0;
   bit load_done_exp = 1'b0;
   bit load_done_known = 1'b1;
@@ -254,6 +254,7 @@ module merrick_sau_tb;
   lane_item_t lane_queue1 [$];
   logic [11:0] lane_tag [2];
   longint tag_edge [TAGS];
+  bit tag_format [TAGS];
   int next_tag = 1;
 
   // lane statistics
@@ -270,8 +271,6 @@ module merrick_sau_tb;
   longint window_count = 0;
   longint same_cycle_pairs = 0;
   longint mixed_pairs = 0;
-  logic [1:0] filler_lanes = 2'b00;
-  bit pins_filler [2];
   int watch_word = -1;
   longint watch_edges [$];
   int watch_lanes [$];
@@ -303,6 +302,7 @@ module merrick_sau_tb;
   bit prev_out_ready = 1'b0;
   bit prev_out_last = 1'b0;
   logic [255:0] prev_out_data = '0;
+  logic [63:0] drained [WORDS];
   logic [3:0] core_low_history = 4'b1111;
 
   // planned image, one addition per word
@@ -631,43 +631,32 @@ module merrick_sau_tb;
     if (log_on) $display("LOG MODE %0d %0d %0d", cycle, ctrl_mode, ctrl_cod);
   endfunction
 
-  // Change the model's format bits. Until the change has settled, the lane may still tag an update
-  // with either format, so the window is checked in monitor_lane.
-  function automatic void set_formats(logic [1:0] formats, int id);
-    for (int l = 0; l < 2; l++) begin
-      if (formats[l] != ctrl_format[l]) begin
-        format_window_start[l] = cycle;
-        format_window_end[l] = FOREVER;
-        format_write_tx[l] = id;
-        if (log_on) $display("LOG FORMAT %0d %0d %0d", cycle, l, formats[l]);
-      end
-    end
+  // Change the model's format bits at the edge that accepts the write. The lanes are monitored
+  // before the AXI step, so an update at that edge keeps the old format and later ones take the new.
+  function automatic void set_formats(logic [1:0] formats);
+    for (int l = 0; l < 2; l++)
+      if (formats[l] != ctrl_format[l] && log_on) $display("LOG FORMAT %0d %0d %0d", cycle, l, formats[l]);
     ctrl_format = formats;
   endfunction
 
-  function automatic void settle_formats(int id, int margin);
+  // The AXI reset clears the format bits at an edge that the interface does not give, no later than AXI
+  // edge 5. Until then an update on a lane whose bit may be set must give the same sum in both formats.
+  function automatic void open_format_window(logic [1:0] lanes);
     for (int l = 0; l < 2; l++) begin
-      if (format_window_end[l] == FOREVER && (id < 0 || format_write_tx[l] == id)) begin
-        format_window_end[l] = cycle + margin;
-        format_write_tx[l] = -1;
+      if (lanes[l] && !format_unknown(l)) begin
+        format_window_start[l] = cycle;
+        format_window_end[l] = FOREVER;
       end
     end
   endfunction
 
-  function automatic bit format_settling(int lane);
-    return cycle >= format_window_start[lane] && cycle <= format_window_end[lane];
+  function automatic void close_format_window(longint last);
+    for (int l = 0; l < 2; l++)
+      if (format_window_end[l] == FOREVER) format_window_end[l] = last;
   endfunction
 
-  // Pick a word whose sum plus +0.0 is the same in both formats
-  function automatic logic [9:0] neutral_index(int stream);
-    logic [9:0] index;
-    bit invalid;
-    bit overflow;
-    for (int i = 0; i < 32; i++) begin
-      index = 10'(rand_below(stream, WORDS));
-      if (fp_add(image[index], 64'h0, invalid, overflow) == fp_add_packed(image[index], 64'h0, invalid, overflow)) break;
-    end
-    return index;
+  function automatic bit format_unknown(int lane);
+    return cycle >= format_window_start[lane] && cycle <= format_window_end[lane];
   endfunction
 
   // Return CTRL to its reset value from edge 5, when the logic is in reset. An AXI write taken at
@@ -688,8 +677,7 @@ module merrick_sau_tb;
     if (core_low_run >= 5 && (ctrl_mode != ACCUMULATE || ctrl_cod || ctrl_format != 2'b00)) begin
       ctrl_mode = ACCUMULATE;
       ctrl_cod = 1'b0;
-      set_formats(2'b00, -1);
-      settle_formats(-1, 0);
+      set_formats(2'b00);
       log_mode();
     end
     if (core_low_run >= 5) close_port_tx = -1;
@@ -758,10 +746,10 @@ module merrick_sau_tb;
     else if (!lanes_ok) fail($sformatf("lane %0d accepted an update while its port is closed (CTRL mode %s)", lane, mode_name(ctrl_mode)));
     old_sum = image[index];
     image[index] = fp_add_format(ctrl_format[lane], old_sum, s_lane_value[lane], invalid, overflow);
-    if (format_settling(lane)) begin
+    if (format_unknown(lane)) begin
       other_sum = fp_add_format(!ctrl_format[lane], old_sum, s_lane_value[lane], other_invalid, other_overflow);
       if (other_sum !== image[index] || other_invalid != invalid || other_overflow != overflow)
-        fail($sformatf("bench rule: lane %0d took an update to word %0d while its format change settles, and the sum depends on the format", lane, index));
+        fail($sformatf("bench rule: lane %0d took an update to word %0d during the AXI reset, and the sum depends on the format", lane, index));
     end
     if (index == watch_word) begin
       watch_edges.push_back(cycle);
@@ -782,7 +770,10 @@ module merrick_sau_tb;
     lane_acc_last[lane] = cycle;
     if (window_start < 0 && window_length > 0) window_start = cycle;
     if (window_start >= 0 && cycle < window_start + window_length) window_count++;
-    if (lane_tag[lane] != 0) tag_edge[lane_tag[lane]] = cycle;
+    if (lane_tag[lane] != 0) begin
+      tag_edge[lane_tag[lane]] = cycle;
+      tag_format[lane_tag[lane]] = ctrl_format[lane];
+    end
     if (log_on) $display("LOG UPD %0d %0d %0d %016h", cycle, lane, index, s_lane_value[lane]);
   endfunction
 
@@ -854,6 +845,7 @@ module merrick_sau_tb;
     for (int b = 0; b < 4; b++) begin
       expected = image[4 * drain_beat + b];
       got = s_out_data[64 * b +: 64];
+      drained[4 * drain_beat + b] = got;
       if (got !== expected) begin
         mismatches++;
         if (mismatches <= MAX_PRINTED)
@@ -939,7 +931,7 @@ module merrick_sau_tb;
       return;
     end
     if (offset == 1) begin
-      if (strb[1] && final_rev) set_formats(data[9:8], id);
+      if (strb[1] && final_rev) set_formats(data[9:8]);
       if (strb[0]) begin
         ctrl_cod = data[4];
         if (data[1:0] == 2'd3) begin
@@ -972,7 +964,6 @@ module merrick_sau_tb;
   endfunction
 
   function automatic void abort_axi();
-    settle_formats(-1, 16);
     if (w_current >= 0) tx_state[w_current] = TX_ABORTED;
     if (w_outstanding >= 0) tx_state[w_outstanding] = TX_ABORTED;
     if (r_current >= 0) tx_state[r_current] = TX_ABORTED;
@@ -1004,6 +995,7 @@ module merrick_sau_tb;
       axi_high_run++;
     end
     if (axi_low_run >= 5) axi_reset_seen = 1'b1;
+    if (axi_low_run == 5) close_format_window(cycle);
     assert (!(axi_low_run >= 5 && (s_axi_bvalid || s_axi_rvalid)))
     else fail($sformatf("bvalid %b, rvalid %b at AXI edge %0d after axi_rst_n fell", s_axi_bvalid, s_axi_rvalid, axi_low_run));
 
@@ -1035,7 +1027,6 @@ module merrick_sau_tb;
           close_port(close_port_at_b);
           close_port_tx = -1;
         end
-        settle_formats(id, 2);
         w_outstanding = -1;
       end
     end
@@ -1070,9 +1061,12 @@ module merrick_sau_tb;
       early_writes += int'(aw_taken);
       early_reads += int'(ar_taken);
     end
-    // An access taken while the AXI reset pin is low is lost with the reset
+    // An access taken while the AXI reset pin is low is lost with the reset. A format bit that it sets
+    // may act until the reset clears it.
     if (!s_axi_rst_n && (ar_taken || aw_taken)) begin
       err_known[3:2] = 2'b00;
+      if (aw_taken && w_current >= 0 && tx_addr[w_current][11:2] == 1 && tx_strb[w_current][1] && final_rev)
+        open_format_window(tx_wdata[w_current][9:8]);
       ar_taken = 1'b0;
       aw_taken = 1'b0;
     end
@@ -1141,22 +1135,6 @@ module merrick_sau_tb;
     int stream;
     stream = lane == 0 ? RS_LANE0 : RS_LANE1;
     if (s_lane_valid[lane] && !s_lane_ready[lane]) return;
-    pins_filler[lane] = 1'b0;
-
-    // Offer +0.0 to a word where the format does not matter while this lane's format changes
-    if (filler_lanes[lane] && lane_src[lane] == SRC_RANDOM && chance(stream, lane_pct[lane])) begin
-      lane_valid[lane] <= 1'b1;
-      lane_index[lane] <= neutral_index(stream);
-      lane_value[lane] <= 64'h0;
-      lane_tag[lane] <= 12'h0;
-      pins_filler[lane] = 1'b1;
-      return;
-    end
-    if (filler_lanes[lane]) begin
-      lane_valid[lane] <= 1'b0;
-      lane_tag[lane] <= 12'h0;
-      return;
-    end
     if (lane_src[lane] == SRC_QUEUE) begin
       take = 1'b0;
       if (lane == 0 && lane_queue0.size() > 0) begin
@@ -1251,8 +1229,12 @@ module merrick_sau_tb;
       core_low_run = 0;
     end
     if (core_low_run >= 5) core_reset_seen = 1'b1;
-    if (!s_axi_rst_n) core_axi_low_run++;
-    else core_axi_low_run = 0;
+    if (!s_axi_rst_n) begin
+      core_axi_low_run++;
+    end else begin
+      if (core_axi_low_run > 0) close_format_window(cycle + 16);
+      core_axi_low_run = 0;
+    end
     check_core_outputs();
 
     // accepted traffic, lane 0 first
@@ -1274,15 +1256,9 @@ module merrick_sau_tb;
     end
     if (core_axi_low_run == 1) begin
       ctrl_cod = 1'b0;
-      for (int l = 0; l < 2; l++) format_axi_reset[l] = ctrl_format[l];
-      set_formats(2'b00, -1);
+      open_format_window(ctrl_format);
+      set_formats(2'b00);
       close_port_tx = -1;
-    end
-
-    // The AXI reset clears the format bits at a time that the pins do not show
-    for (int l = 0; l < 2; l++) begin
-      if (format_axi_reset[l]) format_window_end[l] = s_axi_rst_n ? cycle + 16 : FOREVER;
-      if (s_axi_rst_n) format_axi_reset[l] = 1'b0;
     end
     if (core_axi_low_run >= 5) load_ok = 1'b0;
 
@@ -1426,30 +1402,18 @@ module merrick_sau_tb;
     reg_write(REG_CTRL, {22'h0, ctrl_format, 3'b000, cod, 2'b00, mode});
   endtask
 
-  // Write the format bits with the lanes quiet, keeping the mode, and let the change settle
+  // Write the format bits with the lanes quiet, keeping the mode
   task automatic write_formats(logic [1:0] formats);
     reg_write(REG_CTRL, {22'h0, formats, 3'b000, ctrl_cod, 2'b00, ctrl_mode});
-    tick(3);
   endtask
 
-  // Change the format bits with random traffic running. A lane whose bit changes offers only +0.0 fillers
-  // from before the write until its response, so that no update depends on the cycle of the change.
+  // Change the format bits with random traffic running, so that updates meet the change at any edge
   task automatic change_formats_live(logic [1:0] formats);
-    logic [1:0] changed;
     int id;
-    longint start;
-    changed = final_rev ? formats ^ ctrl_format : 2'b00;
-    filler_lanes = changed;
-    start = cycle;
-    while (((changed[0] && lane_valid[0] && !pins_filler[0]) || (changed[1] && lane_valid[1] && !pins_filler[1])) && stall_reason == "") begin
-      @(negedge clk);
-      if (cycle - start > 2000) timeout("a lane to take its last update before a format change");
-    end
     id = tx_new(1'b1, REG_CTRL, {22'h0, formats, 3'b000, ctrl_cod, 2'b00, ctrl_mode}, 4'hF);
     tx_wait(id);
-    tick(3);
-    filler_lanes = 2'b00;
-    if (changed != 2'b00) note($sformatf("  formats %02b from cycle %0d, fillers offered for %0d cycles", formats, tx_accept_edge[id], cycle - start));
+    note($sformatf("  formats %02b from edge %0d, lanes valid %0d%% and %0d%%", ctrl_format, tx_accept_edge[id],
+                   lane_src[0] == SRC_RANDOM ? lane_pct[0] : 0, lane_src[1] == SRC_RANDOM ? lane_pct[1] : 0));
   endtask
 
   // Stop random traffic and wait until both lanes have taken their last update
@@ -3461,6 +3425,80 @@ module merrick_sau_tb;
     return waiting;
   endfunction
 
+  function automatic string format_name(int format);
+    case (format)
+      0: return "binary64";
+      1: return "packed";
+      default: return "neither";
+    endcase
+  endfunction
+
+  // Keep one lane valid in every cycle while its format bit is written to 1 and back to 0. Every word
+  // holds 1.0 and takes one update of 1.0, so its drained sum shows the format of that update.
+  task automatic format_edge_trial(int lane);
+    int tags [2][24];
+    longint accepted [2];
+    logic [2:0] covered;
+    logic [1:0] formats;
+    logic [9:0] word;
+    logic [31:0] value;
+    longint offset;
+    longint start;
+    int got;
+    int id;
+    string text;
+    lanes_queue(100, 100);
+
+    // preset the words to 1.0, which +0.0 plus 1.0 gives in both formats
+    for (int i = 0; i < 48; i++) push_update(lane, 10'(64 * lane + i), ONE, 0, 0);
+    wait_lanes_idle();
+
+    // write the bit while the lane takes an update in every cycle
+    for (int step = 0; step < 2; step++) begin
+      for (int i = 0; i < 24; i++) begin
+        tags[step][i] = new_tag();
+        push_update(lane, 10'(64 * lane + 24 * step + i), ONE, tags[step][i], 0);
+      end
+      start = cycle;
+      while (tag_edge[tags[step][5]] < 0 && stall_reason == "") begin
+        @(negedge clk);
+        if (cycle - start > 400) timeout("the start of an update burst");
+      end
+      formats = ctrl_format;
+      formats[lane] = step == 0;
+      id = tx_new(1'b1, REG_CTRL, {22'h0, formats, 3'b000, ctrl_cod, 2'b00, ctrl_mode}, 4'hF);
+      tx_wait(id);
+      accepted[step] = tx_accept_edge[id];
+
+      // read CTRL back, compared with the model at acceptance
+      reg_read(REG_CTRL, value);
+      wait_lanes_idle();
+    end
+    drain_pass(1'b1, SINK_ALWAYS, 100, $sformatf("after the lane %0d edge trial, with clear", lane));
+
+    // read each update's format from its drained sum
+    for (int step = 0; step < 2; step++) begin
+      text = "";
+      covered = 3'b000;
+      for (int i = 0; i < 24; i++) begin
+        word = 10'(64 * lane + 24 * step + i);
+        offset = tag_edge[tags[step][i]] - accepted[step];
+        if (drained[word] === TWO) got = 0;
+        else if (drained[word] === ONE_PLUS_ONE_PACKED) got = 1;
+        else got = -1;
+        if (offset >= -1 && offset <= 1) covered[offset + 1] = 1'b1;
+        if (offset > 0 && offset <= 3) text = {text, $sformatf(" +%0d %s", offset, format_name(got))};
+        else if (offset >= -3 && offset <= 0) text = {text, $sformatf(" %0d %s", offset, format_name(got))};
+        if (got != int'(tag_format[tags[step][i]]))
+          fail($sformatf("lane %0d, FORMAT%0d written %0d: update at edge offset %0d (word %0d, %016h) took %s, expected %s",
+                         lane, lane, step == 0, offset, word, drained[word], format_name(got), format_name(tag_format[tags[step][i]])));
+      end
+      note($sformatf("  lane %0d, FORMAT%0d written %0d, accepted at edge %0d:%s", lane, lane, step == 0, accepted[step], text));
+      if (covered != 3'b111)
+        fail($sformatf("lane %0d, FORMAT%0d written %0d: no update accepted at every edge from offset -1 to +1 (seen %03b)", lane, lane, step == 0, covered));
+    end
+  endtask
+
   // Build a backlog on one word from lane 0 and flip FORMAT0 while it waits, first to packed, then back
   task automatic format_backlog_trial(int trial);
     logic [9:0] word;
@@ -3743,6 +3781,10 @@ module merrick_sau_tb;
     power_on(1'b0);
     note($sformatf("formats: %s", final_rev ? string'("final revision, packed binary32 selected per lane") : string'("base revision, format bits ignored")));
 
+    note("formats: one update in every cycle across each FORMATn write, a word per update");
+    format_edge_trial(0);
+    format_edge_trial(1);
+
     note("formats: lane 0 backlog on one word, FORMAT0 flipped while it waits");
     for (int t = 0; t < 8; t++) format_backlog_trial(t);
     drain_pass(1'b0, SINK_ALWAYS, 100, "after the backlog trials");
@@ -3942,9 +3984,6 @@ module merrick_sau_tb;
     for (int l = 0; l < 2; l++) begin
       format_window_start[l] = -1;
       format_window_end[l] = -1;
-      format_write_tx[l] = -1;
-      format_axi_reset[l] = 1'b0;
-      pins_filler[l] = 1'b0;
     end
     for (int l = 0; l < 2; l++) begin
       lane_src[l] = SRC_OFF;
