@@ -608,7 +608,8 @@ page, independently of the RTL, and compares the drained beats with the referenc
    ``test=drain``      Load, a full drain with the sink always ready (the drain figure), and
                        drains with random backpressure, with and without clear.
    ``test=order``      Same-word traffic on both lanes while one lane waits behind a bank without
-                       credit, and same-cycle pairs to one word.
+                       credit, an update for an idle bank queued behind a head that waits for
+                       credit (every lane, bank and skid entry), and same-cycle pairs to one word.
    ``test=hotword``    One word hit from one lane and from both lanes, and the chain limit.
    ``test=modes``      Mode changes with traffic in flight, drains left by a mode write and by the
                        AXI reset alone with a stalled sink, a LOAD left early, and a DRAIN or LOAD
@@ -630,8 +631,10 @@ page, independently of the RTL, and compares the drained beats with the referenc
                        in one cycle, a packed and a binary64 update on one word 0 to 9 cycles
                        apart in both orders, and NaN, infinity, overflow and subnormal results
                        in one half beside a finite sum in the other, with their flags. Three
-                       loaded rounds of one packed addition per word, and random traffic while
-                       the format bits change. The base revision runs it all in binary64.
+                       loaded rounds of one packed addition per word, a round in which both
+                       halves of every word cancel to one, two or a few ulps, half an ulp or
+                       exactly zero, and random traffic while the format bits change. The base
+                       revision runs it all in binary64.
    ==================  ========================================================================
 
 The bank's unit bench (``tb/unit/sau_bank_tb.sv``) asserts the nine-cycle latency without contention,

@@ -1986,6 +1986,26 @@ module merrick_sau_tb;
                    trial, blocked, hot_updates, tag_edge[tag_y], other, tag_edge[tag_z]));
   endtask
 
+  // Queue an update for an idle bank behind a head that waits for credit, both lanes on one hot word
+  task automatic order_idle_bank_case(int trial, int lane, int bank, int extra);
+    int tag_x;
+    logic [9:0] word;
+    logic [9:0] hot;
+    word = 10'(4 * (200 + trial) + bank);
+    hot = 10'(4 * (160 + trial) + (bank + 1 + trial / 8 % 3) % 4);
+    wait_lanes_idle();
+    tag_x = new_tag();
+    lanes_queue(100, 100);
+    for (int i = 0; i < 10 + extra; i++) push_update(lane, hot, ONE, 0, 0);
+    push_update(lane, word, TWO, tag_x, 0);
+    for (int i = 0; i < 5 - extra; i++) push_update(lane, hot, ONE, 0, 0);
+    for (int i = 0; i < 16; i++) push_update(1 - lane, hot, ONE, 0, 0);
+    wait_lanes_idle();
+    if (image[word] != TWO) fail($sformatf("idle bank case %0d: model word %0d is %016h, not 2.0", trial, word, image[word]));
+    note($sformatf("  case %0d: lane %0d, word %0d in bank %0d accepted at %0d behind word %0d in bank %0d",
+                   trial, lane, word, bank, tag_edge[tag_x], hot, hot[1:0]));
+  endtask
+
   task automatic test_order();
     int tag_go;
     int pairs;
@@ -1996,6 +2016,10 @@ module merrick_sau_tb;
 
     note("order: y on a lane blocked behind a credit-starved bank, z on the other lane a cycle later");
     for (int t = 0; t < 14; t++) order_blocked_case(t, t % 2, 2 + 2 * (t / 2));
+
+    note("order: an update for an idle bank queued behind a head that waits for credit, every lane, bank and skid entry");
+    for (int t = 0; t < 32; t++) order_idle_bank_case(t, t % 2, t / 2 % 4, t / 8 % 2);
+    drain_pass(1'b0, SINK_ALWAYS, 100, "after the idle bank cases");
 
     note("order: both lanes send one word in the same cycle into a nearly full bank");
     pairs = 0;
@@ -3777,6 +3801,93 @@ module merrick_sau_tb;
     clear_errors();
   endtask
 
+  // Give m * 2^(exponent - 150) as binary32 for an exponent field from 1 and m below 2^24, which is always exact
+  function automatic logic [31:0] exact_half(bit sign, int exponent, logic [23:0] m);
+    if (m == 0) return 32'h0;
+    while (!m[23] && exponent > 1) begin
+      m = m << 1;
+      exponent--;
+    end
+    return {sign, m[23] ? 8'(exponent) : 8'h00, m[22:0]};
+  endfunction
+
+  // Draw one half and its partner so that the sum cancels to 0 to 7 ulps, or to half an ulp across a binade
+  function automatic void cancel_half(int kind, output logic [31:0] first, output logic [31:0] second, output logic [31:0] exact);
+    bit sign;
+    int exponent;
+    int distance;
+    logic [22:0] fraction;
+    sign = random_sign();
+    exponent = chance(RS_TEST, 80) ? rand_range(RS_TEST, 26, 254) : rand_range(RS_TEST, 2, 25);
+    fraction = 23'(rand64(RS_TEST));
+    case (kind)
+      0: distance = 1;
+      1: distance = 2;
+      2: distance = 0;
+      3: distance = rand_range(RS_TEST, 3, 7);
+      default: distance = -1;
+    endcase
+    if (distance >= 0) begin
+      // one exponent, fractions that differ by the distance in either direction
+      if (fraction < 23'(distance)) fraction = 23'(distance);
+      first = {sign, 8'(exponent), fraction};
+      if (fraction != 23'h7F_FFFF && random_sign()) begin
+        if (fraction > 23'h7F_FFFF - 23'(distance)) fraction = 23'h7F_FFFF - 23'(distance);
+        first = {sign, 8'(exponent), fraction};
+        second = {!sign, 8'(exponent), fraction + 23'(distance)};
+        exact = exact_half(!sign, exponent, 24'(distance));
+      end else begin
+        second = {!sign, 8'(exponent), fraction - 23'(distance)};
+        exact = exact_half(sign, exponent, 24'(distance));
+      end
+    end else begin
+      // a power of two against the value one or two ulps below it
+      distance = rand_range(RS_TEST, 1, 2);
+      first = {sign, 8'(exponent), 23'h0};
+      second = {!sign, 8'(exponent - 1), 23'h7F_FFFF - 23'(distance - 1)};
+      exact = exact_half(sign, exponent - 1, 24'(distance));
+    end
+  endfunction
+
+  // Load a packed sum into every word whose halves cancel deeply with the update, then drain and compare
+  task automatic packed_cancel_round();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [63:0] expected [WORDS];
+    int kind;
+    int deep;
+    int exponent;
+    for (int w = 0; w < WORDS; w++) begin
+      for (int h = 0; h < 2; h++) begin
+        // every kind in each half of each bank
+        kind = (w / 4 + 2 * h) % 5;
+        cancel_half(kind, first, second, expected[w][32 * h +: 32]);
+        plan_sum[w][32 * h +: 32] = random_sign() ? first : second;
+        plan_addend[w][32 * h +: 32] = plan_sum[w][32 * h +: 32] == first ? second : first;
+      end
+    end
+    load_plan();
+    lanes_queue(100, 100);
+    for (int w = 0; w < WORDS; w++) push_update(w / 2 % 2, 10'(w), plan_addend[w], 0, 0);
+    wait_lanes_idle();
+
+    // check the model against the exact differences, and count normal results 23 or more binades down
+    deep = 0;
+    if (final_rev) begin
+      for (int w = 0; w < WORDS; w++) begin
+        if (image[w] !== expected[w]) fail($sformatf("model check: word %0d, %016h + %016h gives %016h, exact %016h", w, plan_sum[w], plan_addend[w], image[w], expected[w]));
+        for (int h = 0; h < 2; h++) begin
+          exponent = int'(expected[w][32 * h + 23 +: 8]);
+          if (exponent != 0 && exponent + 23 <= int'(plan_sum[w][32 * h + 23 +: 8])) deep++;
+        end
+      end
+      note($sformatf("  %0d of 2,048 halves give a normal result with its leading one 23 or more bits below the hidden bit", deep));
+    end
+    drain_pass(1'b0, SINK_ALWAYS, 100, "packed cancellation");
+    check_error();
+    clear_errors();
+  endtask
+
   task automatic test_formats();
     power_on(1'b0);
     note($sformatf("formats: %s", final_rev ? string'("final revision, packed binary32 selected per lane") : string'("base revision, format bits ignored")));
@@ -3808,6 +3919,8 @@ module merrick_sau_tb;
     format_specials();
     note("formats: one packed addition per word, near cancellation, ties, shifts of 0 to 29 and special halves");
     for (int r = 0; r < 3; r++) packed_plan_round(r);
+    note("formats: packed cancellation to one, two and three to seven ulps, half an ulp and exactly zero in both halves of every bank");
+    packed_cancel_round();
 
     note("formats: random traffic while the formats change");
     lanes_random(IDX_UNIFORM, VAL_MIXED, 90, 90);
