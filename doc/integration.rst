@@ -12,7 +12,8 @@ Hand-off views
 
 ``make handoff REV=base`` writes the views of the base revision to ``build/handoff/base/``, and
 ``REV=final`` writes those of the final revision to ``build/handoff/final/``. Both are built from the
-routed database of that revision.
+routed database of that revision, and every file name carries the revision (``base`` or ``final``, shown
+as ``REV`` below), so that both sets can sit side by side. The cell is ``merrick_sau`` in both.
 
 .. list-table::
    :header-rows: 1
@@ -21,30 +22,66 @@ routed database of that revision.
    * - View
      - Files
      - Notes
+   * - Database
+     - ``merrick_sau_REV.odb``, ``sau_bank_REV.odb``
+     - The routed OpenROAD databases of both levels, for ECOs and your own analysis.
    * - GDS
-     - ``merrick_sau.gds``
-     - Both levels. The kit has no layout for ``fakeregfile_128x64``, so the eight macros appear as
-       references to that cell without layout.
+     - ``merrick_sau_REV.gds``
+     - Both levels: the top with the bank's layout under each ``sau_bank`` reference. The kit has no
+       layout for ``fakeregfile_128x64``, so the eight macros appear as references to an empty cell.
    * - LEF
-     - ``merrick_sau.lef``
-     - Outline, signal pins, supply pins on M9, and obstructions on every layer the unit uses. Identical
-       in both revisions.
+     - ``merrick_sau_REV.lef``
+     - Outline, signal pins, supply pins on M9, and obstructions on every layer the unit uses. The
+       outline and pins are the same in both revisions.
    * - Liberty
-     - ``merrick_sau_SS.lib``, ``merrick_sau_TT.lib``, ``merrick_sau_FF.lib``
-     - One per corner, written from the routed design with one corner loaded at a time. Arcs that pass
-       through the SRAMs rest on the macro's typical view and are estimates.
+     - ``merrick_sau_REV_SS.lib``, ``merrick_sau_REV_TT.lib``, ``merrick_sau_REV_FF.lib``
+     - One per corner, written from the routed design with one corner loaded at a time, for static
+       timing at the chip (OpenSTA or any Liberty reader). Arcs that pass through the SRAMs rest on the
+       macro's typical view and are estimates.
    * - Netlist
-     - ``merrick_sau.v``
+     - ``merrick_sau_REV.v``
      - The top followed by the ``sau_bank`` netlist, scan inserted.
    * - SPEF
-     - ``merrick_sau.spef``, ``sau_bank.spef``
-     - One per level. The kit has one set of RC rules, which serves every corner. Read the bank's
-       file once for each of ``u_bank0`` to ``u_bank3`` with ``read_spef -path``.
+     - ``merrick_sau_REV.spef``, ``sau_bank_REV.spef``
+     - One per level. The kit has one set of RC rules, which serves every corner, so one extraction
+       serves SS, TT and FF. Read the bank's file once for each of ``u_bank0`` to ``u_bank3`` with
+       ``read_spef -path``.
    * - SDC
-     - ``merrick_sau_func.sdc``, ``merrick_sau_shift.sdc``
-     - One per mode, with the clocks and port budgets below. The port delays are placed at the mean
-       clock arrival by the sign-off command's ``sdc.tcl`` helper, which the files source. Replace that
-       line with your own reference when you read them elsewhere.
+     - ``merrick_sau_REV_func.sdc``, ``merrick_sau_REV_shift.sdc``
+     - One per mode, with the clocks and port budgets below, the same in both revisions. The port
+       delays are placed at the mean clock arrival by the sign-off command's ``sdc.tcl`` helper, which
+       the files source. Replace that line with your own reference when you read them elsewhere.
+
+Revisions
+---------
+
+The two revisions are interchangeable at the chip: outline, pins, pin order, bank and SRAM places and
+the power grid are the same, and the sign-off of the final revision compares its outline and pins with
+the base's routed database. They differ only inside the banks and in two register fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - Final
+   * - ``ID[15:8]``
+     - 0x01
+     - 0x02
+   * - ``CTRL.FORMAT0``, ``CTRL.FORMAT1``
+     - Read as zero, writes ignored
+     - Select packed dual binary32 for lane 0 and lane 1
+   * - Adder in each bank
+     - Binary64
+     - Binary64, or two binary32 halves by the update's format
+
+The final revision implements these rounding rules for a packed update, for each half on its own: round
+to nearest, ties to even, at 24 bits; subnormal operands and results kept; +0.0 for an exact cancellation
+and -0.0 only for (-0.0) + (-0.0); overflow to infinity with OVERFLOW; the canonical NaN 0x7FC00000 for
+every NaN result, with INVALID only for infinity minus infinity; and no carry, rounding or flag passing
+between the halves. These rules await the customer's approval. Until then, use the final revision's
+packed format only where these rules are acceptable; its binary64 arithmetic is that of the base.
 
 Clocks and phase
 ----------------
