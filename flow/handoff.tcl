@@ -6,13 +6,13 @@
 set build $::env(TOP_DIR)
 set out $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
-set name merrick_sau_$::env(REV)
+set view_name merrick_sau_$::env(REV)
 
 read_db $build/6_final.odb
 
 # Write the abstract
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $out/$name.lef
+  write_abstract_lef -bloat_occupied_layers $out/$view_name.lef
   exit
 }
 
@@ -26,4 +26,4 @@ read_spef $build/6_final.spef
 
 # Name the view after the kit's corner
 set corner [dict get {slow SS typical TT fast FF} $view]
-write_timing_model -library_name ${name}_$corner -cell_name merrick_sau $out/${name}_$corner.lib
+write_timing_model -library_name ${view_name}_$corner -cell_name merrick_sau $out/${view_name}_$corner.lib
