@@ -618,7 +618,9 @@ page, independently of the RTL, and compares the drained beats with the referenc
                        reset ends, the AXI phase starting late, and the +0.0 fill of every word.
                        The core reset alone from LOAD and from DRAIN, and requests at every port in
                        the cycles around each reset's assertion, at both AXI phases.
-   ``test=fp``         Binary64 special values and targeted additions through the unit.
+   ``test=fp``         Binary64 special values and targeted additions through the unit, and an
+                       overflow, an infinity minus infinity and a NaN operand on a word of each
+                       bank, each case alone with ERROR read and cleared after it.
    ``test=axi``        Every register, unmapped offsets, partial strobes, W1C races and a read and
                        a write in the same cycle.
    ``test=random``     Long mixed random traffic in every mode, two seeds. In the final revision
@@ -630,11 +632,13 @@ page, independently of the RTL, and compares the drained beats with the referenc
                        the number of updates still waiting. Same-word pairs of the two formats
                        in one cycle, a packed and a binary64 update on one word 0 to 9 cycles
                        apart in both orders, and NaN, infinity, overflow and subnormal results
-                       in one half beside a finite sum in the other, with their flags. Three
-                       loaded rounds of one packed addition per word, a round in which both
-                       halves of every word cancel to one, two or a few ulps, half an ulp or
-                       exactly zero, and random traffic while the format bits change. The base
-                       revision runs it all in binary64.
+                       in one half beside a finite sum in the other, with their flags. On a
+                       word of each bank, an overflow and an infinity minus infinity in each
+                       half alone and NaN operands that raise no flag, each case alone with
+                       ERROR read and cleared after it. Three loaded rounds of one packed
+                       addition per word, a round in which both halves of every word cancel to
+                       one, two or a few ulps, half an ulp or exactly zero, and random traffic
+                       while the format bits change. The base revision runs it all in binary64.
    ==================  ========================================================================
 
 The bank's unit bench (``tb/unit/sau_bank_tb.sv``) asserts the nine-cycle latency without contention,

@@ -3075,10 +3075,38 @@ module merrick_sau_tb;
   endtask
 
   task automatic test_fp();
+    logic [78:0] bank_cases [24];
     logic [255:0] beat;
     logic [63:0] x;
     logic [63:0] half;
     int rounds;
+
+    // flags, lane, word and addend, two updates per case on words 44 to 55, banks 0 to 3 in turn
+    bank_cases = '{
+      {ERR_OVERFLOW, 1'b0, 10'd44, MAX_FINITE},
+      {ERR_OVERFLOW, 1'b1, 10'd44, MAX_FINITE},
+      {ERR_OVERFLOW, 1'b1, 10'd45, 64'hFFEF_FFFF_FFFF_FFFF},
+      {ERR_OVERFLOW, 1'b0, 10'd45, 64'hFFEF_FFFF_FFFF_FFFF},
+      {ERR_OVERFLOW, 1'b0, 10'd46, MAX_FINITE},
+      {ERR_OVERFLOW, 1'b0, 10'd46, 64'h7C90_0000_0000_0000},
+      {ERR_OVERFLOW, 1'b1, 10'd47, 64'hFFEF_FFFF_FFFF_FFFF},
+      {ERR_OVERFLOW, 1'b1, 10'd47, 64'hFCA0_0000_0000_0000},
+      {ERR_INVALID, 1'b0, 10'd48, POS_INF},
+      {ERR_INVALID, 1'b1, 10'd48, NEG_INF},
+      {ERR_INVALID, 1'b1, 10'd49, NEG_INF},
+      {ERR_INVALID, 1'b0, 10'd49, POS_INF},
+      {ERR_INVALID, 1'b1, 10'd50, POS_INF},
+      {ERR_INVALID, 1'b1, 10'd50, NEG_INF},
+      {ERR_INVALID, 1'b0, 10'd51, NEG_INF},
+      {ERR_INVALID, 1'b0, 10'd51, POS_INF},
+      {4'b0000, 1'b0, 10'd52, NEG_INF},
+      {4'b0000, 1'b1, 10'd52, 64'h7FF0_0000_0000_0001},
+      {4'b0000, 1'b1, 10'd53, POS_INF},
+      {4'b0000, 1'b0, 10'd53, 64'hFFF8_0000_0000_0001},
+      {4'b0000, 1'b0, 10'd54, MAX_FINITE},
+      {4'b0000, 1'b0, 10'd54, 64'h7FF4_0000_0000_0000},
+      {4'b0000, 1'b1, 10'd55, 64'hFFEF_FFFF_FFFF_FFFF},
+      {4'b0000, 1'b1, 10'd55, 64'hFFF8_0000_0000_0000}};
     power_on(1'b0);
 
     note("fp: load signed zeros, a largest subnormal and NaNs with payloads");
@@ -3182,6 +3210,30 @@ module merrick_sau_tb;
     push_update(0, 10'd36, NEG_INF, 0, 0);
     fp_flags(ERR_INVALID, "infinity minus infinity");
     expect_table('{{10'd36, CANONICAL_NAN}});
+
+    note("fp: overflow, infinity minus infinity and a NaN operand alone on a word of every bank");
+    for (int i = 0; i < 24; i += 2) begin
+      push_update(bank_cases[i][74], bank_cases[i][73:64], bank_cases[i][63:0], 0, 0);
+      push_update(bank_cases[i + 1][74], bank_cases[i + 1][73:64], bank_cases[i + 1][63:0], 0, 0);
+      fp_flags(bank_cases[i][78:75], $sformatf("word %0d on bank %0d", bank_cases[i][73:64], bank_cases[i][65:64]));
+    end
+    note("  words 44 to 55, one case at a time, ERROR read and cleared after each");
+
+    // MAX + MAX, -MAX - MAX, MAX + half an ulp, -MAX - one ulp, infinity minus infinity,
+    // and infinities and the largest finite value beside NaNs
+    expect_table('{
+      {10'd44, POS_INF},
+      {10'd45, NEG_INF},
+      {10'd46, POS_INF},
+      {10'd47, NEG_INF},
+      {10'd48, CANONICAL_NAN},
+      {10'd49, CANONICAL_NAN},
+      {10'd50, CANONICAL_NAN},
+      {10'd51, CANONICAL_NAN},
+      {10'd52, CANONICAL_NAN},
+      {10'd53, CANONICAL_NAN},
+      {10'd54, CANONICAL_NAN},
+      {10'd55, CANONICAL_NAN}});
 
     note("fp: NaN operands with payloads");
     push_table('{
@@ -3678,11 +3730,42 @@ module merrick_sau_tb;
     clear_errors();
   endtask
 
+  // Add one packed case at a time, a word per row, with ERROR read before and read and cleared after each
+  task automatic format_flag_cases(logic [201:0] rows [], int first_lane, logic [1:0] flags, string what);
+    logic [31:0] value;
+    logic [9:0] word;
+    string text;
+    text = "";
+    foreach (rows[i]) begin
+      word = rows[i][201:192];
+      reg_read(REG_ERROR, value);
+      if (value[3:0] != exp_err) fail($sformatf("%s, word %0d: ERROR reads %04b before the update, expected %04b", what, word, value[3:0], exp_err));
+      push_update((first_lane + i) % 2, word, rows[i][127:64], 0, 0);
+      wait_lanes_idle();
+      if (final_rev) begin
+        if (image[word] !== rows[i][63:0]) fail($sformatf("model check: %s word %0d is %016h, expected %016h", what, word, image[word], rows[i][63:0]));
+        if (exp_err[1:0] != flags) fail($sformatf("model check: %s word %0d flags %02b, expected %02b", what, word, exp_err[1:0], flags));
+      end
+      reg_read(REG_ERROR, value);
+      if (value[3:0] != exp_err) fail($sformatf("%s, word %0d on bank %0d: ERROR reads %04b, expected %04b", what, word, word[1:0], value[3:0], exp_err));
+      text = {text, $sformatf(" %02b", value[1:0])};
+      clear_errors();
+      reg_read(REG_ERROR, value);
+      if (value[3:0] != 4'b0000) fail($sformatf("%s, word %0d: ERROR reads %04b after W1C", what, word, value[3:0]));
+    end
+    note($sformatf("  %s: words %0d to %0d, banks 0 to 3, INVALID and OVERFLOW read%s", what, rows[0][201:192], rows[rows.size() - 1][201:192], text));
+  endtask
+
   task automatic format_specials();
     logic [201:0] quiet [];
     logic [201:0] invalid [];
     logic [201:0] overflow [];
     logic [201:0] both [];
+    logic [201:0] high_overflow [];
+    logic [201:0] low_overflow [];
+    logic [201:0] high_invalid [];
+    logic [201:0] low_invalid [];
+    logic [201:0] nan_operand [];
 
     // word, loaded sum, addend and packed result
     quiet = '{
@@ -3708,18 +3791,57 @@ module merrick_sau_tb;
       {10'd978, 64'h7F800000_7F7FFFFF, 64'hFF800000_7F7FFFFF, 64'h7FC00000_7F800000},
       {10'd979, 64'h7F7FFFFF_FF800000, 64'h7F7FFFFF_7F800000, 64'h7F800000_7FC00000}};
 
+    // one case per bank for each flag in each half alone, and for NaN operands
+    high_overflow = '{
+      {10'd980, 64'h7F7FFFFF_3F800000, 64'h7F7FFFFF_3F800000, 64'h7F800000_40000000},
+      {10'd981, 64'hFF7FFFFF_40400000, 64'hF3800000_3F800000, 64'hFF800000_40800000},
+      {10'd982, 64'h7F7FFFFF_BF800000, 64'h73000000_3F000000, 64'h7F800000_BF000000},
+      {10'd983, 64'h7F000000_00000001, 64'h7F000000_00000001, 64'h7F800000_00000002}};
+    low_overflow = '{
+      {10'd984, 64'h3F800000_7F7FFFFF, 64'h3F800000_7F7FFFFF, 64'h40000000_7F800000},
+      {10'd985, 64'h40400000_FF7FFFFF, 64'h3F800000_F3800000, 64'h40800000_FF800000},
+      {10'd986, 64'hBF800000_7F7FFFFF, 64'h3F000000_73000000, 64'hBF000000_7F800000},
+      {10'd987, 64'h00000001_FF000000, 64'h00000001_FF000000, 64'h00000002_FF800000}};
+    high_invalid = '{
+      {10'd988, 64'h7F800000_3F800000, 64'hFF800000_3F800000, 64'h7FC00000_40000000},
+      {10'd989, 64'hFF800000_40000000, 64'h7F800000_C0400000, 64'h7FC00000_BF800000},
+      {10'd990, 64'h7F800000_00800000, 64'hFF800000_80000001, 64'h7FC00000_007FFFFF},
+      {10'd991, 64'hFF800000_C0000000, 64'h7F800000_40000000, 64'h7FC00000_00000000}};
+    low_invalid = '{
+      {10'd992, 64'h3F800000_7F800000, 64'h3F800000_FF800000, 64'h40000000_7FC00000},
+      {10'd993, 64'h40000000_FF800000, 64'hC0400000_7F800000, 64'hBF800000_7FC00000},
+      {10'd994, 64'h00800000_7F800000, 64'h80000001_FF800000, 64'h007FFFFF_7FC00000},
+      {10'd995, 64'hC0000000_FF800000, 64'h40000000_7F800000, 64'h00000000_7FC00000}};
+    nan_operand = '{
+      {10'd996, 64'hFF800000_3F800000, 64'h7F800001_3F800000, 64'h7FC00000_40000000},
+      {10'd997, 64'h3F800000_7F800000, 64'h40000000_FFC00001, 64'h40400000_7FC00000},
+      {10'd998, 64'h7FC12345_7F7FFFFF, 64'h7F7FFFFF_FFA00000, 64'h7FC00000_7FC00000},
+      {10'd999, 64'h7F800000_FF800000, 64'hFFC00000_7FC00000, 64'h7FC00000_7FC00000}};
+
     // load the running sums, keeping the other words
     for (int w = 0; w < WORDS; w++) plan_sum[w] = image[w];
     foreach (quiet[i]) plan_sum[quiet[i][201:192]] = quiet[i][191:128];
     foreach (invalid[i]) plan_sum[invalid[i][201:192]] = invalid[i][191:128];
     foreach (overflow[i]) plan_sum[overflow[i][201:192]] = overflow[i][191:128];
     foreach (both[i]) plan_sum[both[i][201:192]] = both[i][191:128];
+    for (int b = 0; b < 4; b++) begin
+      plan_sum[high_overflow[b][201:192]] = high_overflow[b][191:128];
+      plan_sum[low_overflow[b][201:192]] = low_overflow[b][191:128];
+      plan_sum[high_invalid[b][201:192]] = high_invalid[b][191:128];
+      plan_sum[low_invalid[b][201:192]] = low_invalid[b][191:128];
+      plan_sum[nan_operand[b][201:192]] = nan_operand[b][191:128];
+    end
     load_plan();
     lanes_queue(100, 100);
     format_special_group(quiet, 2'b00, "NaN, infinity, ties and subnormal results beside finite halves");
     format_special_group(invalid, 2'b01, "infinity minus infinity in one half");
     format_special_group(overflow, 2'b10, "overflow in one half");
     format_special_group(both, 2'b11, "INVALID in one half and OVERFLOW in the other");
+    format_flag_cases(high_overflow, 0, 2'b10, "overflow in the high half alone");
+    format_flag_cases(low_overflow, 1, 2'b10, "overflow in the low half alone");
+    format_flag_cases(high_invalid, 0, 2'b01, "infinity minus infinity in the high half alone");
+    format_flag_cases(low_invalid, 1, 2'b01, "infinity minus infinity in the low half alone");
+    format_flag_cases(nan_operand, 0, 2'b00, "NaN operands beside infinities and the largest finite value");
   endtask
 
   // Draw a binary32 half of any class, often at the ends of the range
