@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff-runs
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
+.PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed release signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
 
 help:
 	@echo "make test           CI checks: lock, design, bench, mutants, unit benches, bank placement, early sign-off"
@@ -79,10 +79,13 @@ test:
 # databases. It takes hours and runs outside CI.
 signoff-flow: bank-final bank-views top-final
 
+# RELEASE=1 makes each sign-off run a release run, in which nothing may be open
+SIGNOFF_FLAGS = $(if $(RELEASE),--release)
+
 signoff-revision: signoff-flow
 	status=0; \
-	signoff run signoff/sau_bank.toml -D rev=$(REV) -j $(NUM_CORES) || status=1; \
-	signoff run signoff/merrick_sau.toml -D rev=$(REV) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/sau_bank.toml -D rev=$(REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merrick_sau.toml -D rev=$(REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	STAGE=6_final scripts/run_steps.sh checks layout-checks checks-bad layout-checks-bad || status=1; \
 	exit $$status
 
@@ -93,6 +96,13 @@ signoff:
 	scripts/revisions.sh signoff-flow base final || status=1; \
 	scripts/revisions.sh signoff-revision base final || status=1; \
 	scripts/run_steps.sh revisions-match revisions-match-bad || status=1; \
+	exit $$status
+
+# Release: sign-off of both revisions as release runs, then the hand-off views of both
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff RELEASE=1 || status=1; \
+	for rev in base final; do $(MAKE) --no-print-directory handoff REV=$$rev || status=1; done; \
 	exit $$status
 
 # Hand-off views of the routed revision: database, GDS, LEF, Liberty per corner, netlist, SPEF and

@@ -19,6 +19,26 @@ merrick_sau-base,setup_slack_ns,0.042335
 merrick_sau-base,synth_cells,5222
 merrick_sau-base,timed_endpoints,11240
 merrick_sau-base,wire_length_um,77243.6
+merrick_sau-final,bench_drain_cycles,256
+merrick_sau-final,bench_idle_end_ns,7807.5
+merrick_sau-final,bench_idle_start_ns,5307.5
+merrick_sau-final,bench_load_end_ns,5226.88
+merrick_sau-final,bench_load_start_ns,225.625
+merrick_sau-final,bench_peak_updates_per_cycle,2
+merrick_sau-final,bench_sustained_updates_per_cycle,2
+merrick_sau-final,cell_area_um2,1338.65
+merrick_sau-final,core_area_um2,16587.2
+merrick_sau-final,die_area_um2,17157.8
+merrick_sau-final,excepted_endpoints,12
+merrick_sau-final,exceptions,6
+merrick_sau-final,hold_slack_ns,0.001039
+merrick_sau-final,max_delays_ns,11.25
+merrick_sau-final,period_ns,1.25
+merrick_sau-final,power_mw,53.3188
+merrick_sau-final,setup_slack_ns,0.035093
+merrick_sau-final,synth_cells,5280
+merrick_sau-final,timed_endpoints,11280
+merrick_sau-final,wire_length_um,78593
 sau_bank-base,bench_drain_cycles,256
 sau_bank-base,bench_idle_end_ns,7798.75
 sau_bank-base,bench_idle_start_ns,5298.75
@@ -38,3 +58,22 @@ sau_bank-base,setup_slack_ns,0.009449
 sau_bank-base,synth_cells,9931
 sau_bank-base,timed_endpoints,6832
 sau_bank-base,wire_length_um,63897.5
+sau_bank-final,bench_drain_cycles,256
+sau_bank-final,bench_idle_end_ns,7807.5
+sau_bank-final,bench_idle_start_ns,5307.5
+sau_bank-final,bench_load_end_ns,5226.88
+sau_bank-final,bench_load_start_ns,225.625
+sau_bank-final,bench_peak_updates_per_cycle,2
+sau_bank-final,bench_sustained_updates_per_cycle,2
+sau_bank-final,cell_area_um2,1658.75
+sau_bank-final,core_area_um2,2983.94
+sau_bank-final,die_area_um2,3244.17
+sau_bank-final,excepted_endpoints,0
+sau_bank-final,exceptions,2
+sau_bank-final,hold_slack_ns,0.012278
+sau_bank-final,period_ns,1.25
+sau_bank-final,power_mw,12.9191
+sau_bank-final,setup_slack_ns,0.003141
+sau_bank-final,synth_cells,10843
+sau_bank-final,timed_endpoints,7040
+sau_bank-final,wire_length_um,68720.9
