@@ -7,41 +7,46 @@ registers hold the mode, counts and error flags. It is built for ASAP7 at 800 MH
 partition `sau_bank`, placed four times, under the top level `merrick_sau`. The base revision adds binary64
 values; the final revision (packed dual binary32) shares its outline, pins and macro placement.
 
-![Top level after placement: west column of top logic (green), four banks with their cells (blue) and SRAMs (orange)](runs/layout-top-placed.png)
+![Routed top of the final revision: west column of top logic, four banks stacked on the east side, M2 to M7](runs/layout-top-routed-final.png)
 
-The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review of the
-plan in `doc/design_review.rst` and the notes for chip integration in `doc/integration.rst`.
+The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the reviews of the
+plan and of the final revision in `doc/design_review.rst` and the notes for chip integration in
+`doc/integration.rst`.
 
 ## Status
 
-Both levels of the base revision are routed to GDS, and `signoff` gives **SIGNOFF PASS** at each level:
-`sau_bank-base` (runs/2026-12-19-bank-signoff.rst, reproduced in runs/2026-12-20-top-signoff.rst) and
-`merrick_sau-base` (runs/2026-12-20-top-signoff.rst), both recorded in runs/signoff.csv. The project's own
-layout checks pass on the same databases. `make signoff` from a clean checkout rebuilt both levels and
-repeated all of this in 110 minutes. The final revision (packed dual binary32) is not built, so the
-design as a whole is not yet signed off. Routed pictures of both levels are in runs/.
+Both revisions are routed to GDS at both levels from one set of floorplan scripts, with the same outline,
+pins, bank places and SRAM places, and `signoff` gives **SIGNOFF PASS** at every level: `sau_bank-base`,
+`merrick_sau-base`, `sau_bank-final` and `merrick_sau-final` (runs/2026-12-20-final-signoff.rst, working
+runs at commit 0860ea8, all recorded in runs/signoff.csv). The project's own checks pass on the databases
+of both revisions, and `make revisions-match` shows the same outline, bank and SRAM places in both.
 
-**RTL freeze.** The RTL of the base revision is frozen as of the recorded top-level run. A later change to
-it comes as an ECO: a patch in eco/ that make applies to a copy, with its own sign-off configuration.
+**RTL freeze.** The RTL of the base revision is frozen. The final revision's packed path sits under
+`SAU_REV_FINAL`, and the base's synthesized netlist is unchanged by it (runs/2026-12-20-final-bank-placement.rst).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps (sign-off); flat over both levels +21.8 ps | runs/2026-12-20-top-signoff.rst |
-| AXI clock, 80 ps uncertainty | 2.5 ns | within the top's worst setup slack of +42.3 ps, which covers both clocks (sign-off) | runs/2026-12-20-top-signoff.rst |
-| Hold, 10 ps, SS and FF | met | bank +11.9 ps; top +9.2 ps func, +3.6 ps shift (FF); flat +9.2 ps | runs/2026-12-20-top-signoff.rst |
-| Sustained updates per cycle, uniform random indices | at least 1.8 | 2.000 | bench `test=workload`, `make bench` |
-| Peak updates per cycle | 2.0 | 2.000 | bench `test=peak` |
-| Full drain | 256 cycles | 256 | bench `test=drain` |
-| Cells, all levels | about 48,000 | 44,865 at first synthesis (CB_ENTRIES 6) | runs/2026-12-19-first-synthesis.rst |
-| Utilization, base | 51% | 51.09% (synthesized cells and SRAMs over the top's core) | `make utilization` |
-| Aspect | at most 1.5 | 1.44 (die 109.188 x 157.14 um, core 107.028 x 154.98 um) | flow/outline.tcl |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | `make vt-share` |
-| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF over 8,569 sinks (routed, extracted) | `make skew` |
-| Idle power / full load, standard cells | at most 15% | 3.33% (routed, extracted) | `make idle-power` |
-| Static IR drop | 0.8% bank, 1.2% top | bank 0.54%; top 0.85% VDD, 1.05% VSS from bump feed points | runs/2026-12-20-top-signoff.rst |
-| Router and DRC violations | 0 | 0 and 0 at both levels (beyond the markers stock blocks have; the top's deck sampled 36 of 176 windows) | runs/2026-12-20-top-signoff.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30, 18 of 20; bank 30 of 30, 19 of 20 | `make mutants`, runs/2026-12-20-second-review.rst |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | `make mutants` |
+| Target | Limit | Base | Final | Source |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps; flat +21.8 ps | bank +3.1 ps, top +35.1 ps; flat +19.6 ps | sign-off; `make flat-timing` |
+| AXI clock, 80 ps uncertainty | 2.5 ns | within the top's +42.3 ps | within the top's +35.1 ps | sign-off |
+| Hold, 10 ps, SS and FF | met | bank +11.9 ps; top +9.2 ps func, +3.6 ps shift | bank +12.3 ps; top +9.6 ps func, +1.0 ps shift | sign-off |
+| Sustained updates per cycle, uniform random indices | at least 1.8 | 2.000 | 2.000 (mixed formats) | bench `test=workload` |
+| Peak updates per cycle | 2.0 | 2.000 | 2.000 | bench `test=peak` |
+| Full drain | 256 cycles | 256 | 256 | bench `test=drain` |
+| Cells at first synthesis, all levels | about 48,000 (base), 52,000 (final) | 44,954 | 48,660 (+8.2%) | runs/2026-12-20-final-bank-placement.rst |
+| Utilization at synthesis | 51% base, at most 56% final | 51.09% | 53.72% | `make utilization` |
+| Outline (die), aspect | at most 17,158 um2, at most 1.5 | 109.188 x 157.14 um, 1.44 | the same | flow/outline.tcl, `make revisions-match` |
+| SLVT share | at most 32% | 0% | 0% | `make vt-share` |
+| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF | 66.0 ps SS, 45.1 ps FF | `make skew` |
+| Idle power / full load, standard cells | at most 15% | 3.33% | 3.19% | `make idle-power` |
+| Static IR drop, bank and top shares | 0.8% and 1.2% | 0.54%; 0.85% VDD, 1.05% VSS | 0.54%; 0.90% VDD, 0.95% VSS | sign-off |
+| Router and DRC violations | 0 | 0 at both levels | 0 at both levels | sign-off (the top's deck samples 36 of 176 windows) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 26, 18; bank 30, 19 | top 26, 18; bank 30, 19 | sign-off, `make mutants` |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels | sign-off |
+| Power on the workload, TT | | 52.7 mW | 53.3 mW | sign-off |
+
+Figures of the base come from the recorded runs of runs/2026-12-20-top-signoff.rst and
+runs/2026-12-20-final-signoff.rst; figures of the final revision from runs/2026-12-20-final-signoff.rst.
+Timing and power through the SRAMs rest on their typical-only view and are estimates.
 
 ## Running the checks
 
@@ -51,23 +56,27 @@ Icarus Verilog, KLayout and Python 3 with NumPy. The test command, which CI runs
 
     make test
 
-It runs `signoff --only lock,design,bench` at both levels, the mutation and coverage checks, the unit benches
-and the reference model's self-test, the bank and top flows through placement, `signoff --early` on both
-placed levels, and the project's own floorplan and scan check. Other targets:
+It runs, for both revisions side by side (`REV=base` and `REV=final`, each building in `build/REV/`),
+`signoff --only lock,design,bench` at both levels, the mutation and coverage checks, the unit benches and the
+reference model's self-test, the bank and top flows through placement, `signoff --early` on both placed
+levels, and the project's own floorplan and scan check. Targets take the revision as `REV=base` (the
+default) or `REV=final`:
 
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's bench check at both levels |
 | `make unit` | unit benches of the adder (of REV) and the bank, reference model self-test |
 | `make model` | the two Murphi protocol models (needs the Debian package `rumur`; outside CI) |
-| `make bank-place`, `make top-place` | each level through placement, into `build/base/` |
+| `make bank-place`, `make top-place` | each level through placement, into `build/REV/` |
 | `make early` | `signoff --early` on both placed levels |
 | `make checks` | the project's own checks: four-state reset simulation, utilization, SLVT share, floorplan and scan |
 | `make checks-bad` | each own check run on a bad input, where it must fail |
 | `make bench-cb2` | the bench with two window entries, the bottom of the accepted range (its peak run misses 2.0) |
 | `make layout-checks STAGE=...` | scan shift through every chain, flat skew, flat timing and idle power on the databases of a stage |
-| `make signoff` | both levels to GDS, `signoff` at each level and every own check (hours; outside CI) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed revision in `build/handoff/` |
+| `make signoff` | both revisions, both levels to GDS, `signoff` at each level, every own check and `make revisions-match` (hours; outside CI) |
+| `make release` | `make signoff` with release runs of `signoff`, then `make handoff` for both revisions |
+| `make handoff` | database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed revision in `build/handoff/REV/` |
+| `make revisions-match` | the same outline, bank places and SRAM places in the routed databases of both revisions |
 | `make picture` | the layout picture above |
 | `make picture-routed` | routed pictures of both levels in build/ (copies in runs/) |
 
@@ -78,11 +87,10 @@ for the drop analysis in `signoff/merrick_sau.toml`.
 
 ## Open items
 
-- The final revision: the packed binary32 adder, its bench run with a format change while updates wait,
-  and its flow and sign-off in the same outline, pins and macro placement.
-- Thin margins on the routed layouts: the bank's setup (+9.4 ps, on the update port into the landing
-  slots) and the top's shift-mode hold at FF (+3.6 ps).
-- The top's DRC in the recorded run covers 36 of the 176 windows that the deck samples.
-- Mutants that survive change clock power only or nothing at the ports (runs/2026-12-20-second-review.rst).
-- For the limits, the outline is die 109.188 x 157.14 um (17,158 um2) and core 107.028 x 154.98 um, derived
-  in flow/outline.tcl from the first synthesis.
+- Thin margins: the bank's setup on the update port into the landing slots (+9.4 ps base, +3.1 ps final)
+  and the top's shift-mode hold at FF on the AXI inputs (+3.6 ps base, +1.0 ps final). Their causes are
+  in runs/2026-12-20-final-signoff.rst; the hold ECO repairs the func relation only.
+- The top's DRC covers the 36 of 176 windows that the deck samples in each run.
+- Mutants that survive change clock power only or nothing at the ports (runs/2026-12-20-second-review.rst
+  and runs/2026-12-20-final-signoff.rst).
+- The packed format's rounding rules await the customer's approval (doc/integration.rst).
