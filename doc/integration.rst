@@ -181,52 +181,29 @@ The unit has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``, each a segmen
 followed by one chain of bank ``c / 2``. Drive ``scan_en`` and ``test_mode`` from the chip's test
 controller and shift at up to 100 MHz on ``clk``. With ``test_mode`` high every clock gate is open,
 including the AXI gate, so ``axi_clk`` follows ``clk``. The reset synchronizers are not on the chains.
-Hold ``scan_en`` and ``test_mode`` low in normal operation. The chain lengths are given in the run records.
-
-Timing at the pins
-------------------
-
-The unit is signed off at SS, 0.63 V, 100 C with 5% OCV, with hold also at FF. Setup uncertainty is 40 ps
-for ``clk`` and 80 ps for ``axi_clk``, and hold uncertainty is 10 ps. Each pin is timed with a
-``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
-
-The delays below are your side of each path. An input must arrive at the pin no later than the input delay
-after the clock edge at the unit's ``clk`` pin, and an output is given the output delay to reach your
-register.
+Hold ``scan_en`` and ``test_mode`` low in normal operation. The kit's scan flop has only an inverted
+output, so a chain with an odd number of flops gives its data inverted at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
 
-   * - Pins
-     - Clock
-     - Input delay
-     - Output delay
-     - Mode
-   * - ``upd0_*``, ``upd1_*``
-     - ``clk``
-     - 500 ps
-     - 500 ps
-     - func
-   * - ``sp_*``
-     - ``clk``
-     - 560 ps
-     - 560 ps
-     - func
-   * - ``s_axi_*``
-     - ``axi_clk``
-     - 1.2 ns
-     - 1.2 ns
-     - func
-   * - ``axi_clk_en`` and other ``clk`` pins
-     - ``clk``
-     - 500 ps
-     - 500 ps
-     - func
-   * - Every pin
-     - ``clk`` at 10 ns
-     - 2.0 ns
-     - 2.0 ns
-     - shift
+   * - Revision
+     - Flops per chain (top segment and bank chain)
+     - Inverted at ``scan_out``
+   * - Base
+     - 1,068 (272 and 796) in chains 0, 1, 3, 4 and 6; 1,069 (273 and 796) in chains 2, 5 and 7
+     - chains 2, 5 and 7
+   * - Final
+     - 1,095 (273 and 822) in chains 0 to 6; 1,096 (274 and 822) in chain 7
+     - chains 0 to 6
 
-Every ready output and every AXI output comes straight from a register inside the unit.
+What was not checked
+--------------------
+
+- The top's DRC deck runs on 36 of the die's 176 windows in each sign-off run, so about four fifths of
+  the top's area was not checked for DRC at the top level. Each bank's deck covers its whole die.
+- The kit has no LVS deck. Sign-off traces the metal and vias to the cells' pins and extracts no device.
+- Timing, power and IR drop through the SRAMs rest on the macro's typical-only view and the 2 mW setting,
+  and are estimates.
+- At-speed capture, memory self-test and ATPG are not part of this delivery. Scan is checked by shifting
+  through every chain only.

@@ -1,7 +1,7 @@
 # Faulty database copies
 
 # Read the settings
-# BAD_KIND names the fault: core (a shorter top core), pin (a lane pin on the east edge),
+# BAD_KIND names the fault: core (a top core BAD_ROWS rows shorter), pin (a lane pin on the east edge),
 # macro (SRAM 0 of the bank unmirrored), moved (bank 1 of the top one site east) or slvt (two
 # cells in five of the bank made SLVT).
 set kind $::env(BAD_KIND)
@@ -17,10 +17,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 if {$kind eq "core"} {
-  # Take ten rows off the top of the core
+  # Take rows off the top of the core, ten unless BAD_ROWS says otherwise
+  set rows 10
+  if {[info exists ::env(BAD_ROWS)] && $::env(BAD_ROWS) ne ""} {
+    set rows $::env(BAD_ROWS)
+  }
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - 10 * $row_height}]]
+  $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - $rows * $row_height}]]
   puts "core height [expr {double([$core dy]) / $dbu}] um cut to [expr {double([[$block getCoreArea] dy]) / $dbu}] um"
 } elseif {$kind eq "pin"} {
   # Move one lane pin from the west edge to the east edge at the same height

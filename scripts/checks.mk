@@ -31,9 +31,11 @@ four-state-bad:
 utilization:
 	$(CHECK_OPENROAD) scripts/utilization.tcl
 
-# Give it a top database whose core is ten rows shorter
+# Give it a top database whose core is short enough to break the revision's target: ten rows
+# for the base's 50.5 to 51.5%, thirty for the final's 56% (53.7% on the full core)
+UTIL_BAD_ROWS = $(if $(filter final,$(REV)),30,10)
 utilization-bad:
-	BAD_KIND=core BAD_IN=$(BUILD)/merrick_sau/$(STAGE).odb BAD_OUT=$(CHECKS_DIR)/bad/merrick_sau_core.odb $(BAD_DATABASE)
+	BAD_ROWS=$(UTIL_BAD_ROWS) BAD_KIND=core BAD_IN=$(BUILD)/merrick_sau/$(STAGE).odb BAD_OUT=$(CHECKS_DIR)/bad/merrick_sau_core.odb $(BAD_DATABASE)
 	$(EXPECT_FAIL) '^FAIL +synthesis utilization' -- \
 	  env UTIL_TOP_DB=$(CHECKS_DIR)/bad/merrick_sau_core.odb $(CHECK_OPENROAD) scripts/utilization.tcl
 
