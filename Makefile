@@ -109,7 +109,7 @@ release:
 # SDC per mode, each named by revision so that both sets can sit side by side
 HANDOFF = build/handoff/$(REV)
 HANDOFF_NAME = $(HANDOFF)/merrick_sau_$(REV)
-handoff: signoff-flow flow/handoff.tcl
+handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/merrick_sau/6_final.odb $(HANDOFF_NAME).odb
 	cp $(BUILD)/sau_bank/6_final.odb $(HANDOFF)/sau_bank_$(REV).odb

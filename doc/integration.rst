@@ -36,7 +36,8 @@ as ``REV`` below), so that both sets can sit side by side. The cell is ``merrick
    * - Liberty
      - ``merrick_sau_REV_SS.lib``, ``merrick_sau_REV_TT.lib``, ``merrick_sau_REV_FF.lib``
      - One per corner, written from the routed design with one corner loaded at a time, for static
-       timing at the chip (OpenSTA or any Liberty reader). Arcs that pass through the SRAMs rest on the
+       timing at the chip (OpenSTA or any Liberty reader). Every arc is against ``clk``, and the AXI
+       pins are timed as "Timing at the pins" describes. Arcs that pass through the SRAMs rest on the
        macro's typical view and are estimates.
    * - Netlist
      - ``merrick_sau_REV.v``
@@ -98,9 +99,27 @@ on the same edges. The unit times ``axi_clk_en`` as a ``clk`` input with 500 ps 
 keep toggling for at least two AXI cycles while ``axi_rst_n`` is low, or the AXI reset does not take
 effect.
 
-Skew inside the unit is held within 80 ps over all sinks of both clocks. The clock latency at the ``clk``
-pin is given in the Liberty, and your tree should balance the unit's pin against the stream register file
-and the AXI interconnect with that latency.
+Skew inside the unit is held within 80 ps over all sinks of both clocks. The Liberty gives the clock
+latency at the ``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, from the pin to the
+earliest and the latest sink of ``clk`` and ``axi_clk``, with the banks' own trees included. The port
+budgets count from the mean of the two. Balance the unit's pin against the stream register file and the
+AXI interconnect with that mean latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base, min to max (rise)
+     - Final, min to max (rise)
+   * - SS
+     - 270 to 351 ps
+     - 263 to 351 ps
+   * - TT
+     - 199 to 258 ps
+     - 193 to 259 ps
+   * - FF
+     - 158 to 208 ps
+     - 153 to 208 ps
 
 Reset sequencing
 ----------------
@@ -230,3 +249,35 @@ register.
      - shift
 
 Every ready output and every AXI output comes straight from a register inside the unit.
+
+Timing with the Liberty
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty gives setup and hold at every connected input and clock-to-output at every connected
+output, all against the rising edge of ``clk`` at the pin. The AXI pins are timed this way too, because
+``axi_clk`` is ``clk`` gated inside the unit and the Liberty cannot name an internal clock. Their arcs
+are correct for the AXI edges, but your STA will take the next ``clk`` edge as the capture edge. Give the
+AXI pins their two core cycles with a multicycle path, for example::
+
+    set_multicycle_path -setup 2 -to [get_pins u_sau/s_axi_*]
+    set_multicycle_path -hold 1 -to [get_pins u_sau/s_axi_*]
+    set_multicycle_path -setup 2 -from [get_pins u_sau/s_axi_*]
+    set_multicycle_path -hold 1 -from [get_pins u_sau/s_axi_*]
+
+This holds only when the interconnect launches and captures on the ``clk`` edges on which ``axi_clk``
+rises, as "Clocks and phase" requires. The pins that drive no logic (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]`` and the unused bits of ``s_axi_wdata`` and ``s_axi_wstrb``) and the tied
+outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` have no arc. ``test_mode`` has none because it is
+static in each mode. ``scan_en`` and ``scan_in`` have arcs for the shift mode. The ``scan_en`` setup is
+about 3 ns at SS, so hold ``scan_en`` low with ``set_case_analysis`` in your functional analysis.
+
+The arcs are nominal at their corner and count from the pin, with a 97 ps (SS), 61 ps (TT) or 42 ps
+(FF) input transition at every input, which is what a ``BUFx2_ASAP7_75t_R`` driver gives there. Your
+own driver, uncertainty and on-chip variation are added by your STA. Apply the same 5% derate to the
+unit's cell delays as to your own cells. Even then, setup and hold are up to 15 ps tighter than the
+unit's own sign-off, because OCV on the unit's data and clock paths cannot be carried in a scalar check.
+
+Each output has one clock-to-output arc, the longest path at the corner. At FF it is later than the
+shortest path by about 20 ps at the ready and AXI outputs and by up to 153 ps at ``sp_out_*``, so it
+is not a safe figure for hold at the registers that capture the unit's outputs. Time hold at those
+registers with the delivered netlist and SPEF, read flat.

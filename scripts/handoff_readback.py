@@ -143,6 +143,17 @@ def compare_ports(ss_lib, ff_lib, flat_ss, flat_ff):
             if not any(kind for kind, _ in arcs):
                 bare.setdefault(name.split("[")[0], []).append(name)
         print(f"{corner} pins without an arc: " + ", ".join(f"{bus} ({len(bits)})" for bus, bits in sorted(bare.items())))
+
+        # Check the clock latency at clk
+        tree = {kind: tables for kind, tables in pins.get("clk", []) if kind.endswith("_clock_tree_path")}
+        if len(tree) == 2:
+            early = [tree["min_clock_tree_path"][name][0] for name in ("cell_rise", "cell_fall")]
+            late = [tree["max_clock_tree_path"][name][0] for name in ("cell_rise", "cell_fall")]
+            state = "latency reversed" if max(early) > min(late) else "latency ordered"
+            print(f"{corner} clk latency rise, fall: min {early[0]:.1f}, {early[1]:.1f}, "
+                  f"max {late[0]:.1f}, {late[1]:.1f} ({state})")
+        else:
+            print(f"{corner} clk latency missing")
         print(f"{'corner':6} {'port':16} {'figure':20} {'Liberty':>9} {'flat':>9} {'diff':>9}  flat path")
         with open(flat) as lines:
             for line in lines:

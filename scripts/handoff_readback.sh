@@ -61,12 +61,13 @@ done
 for pid in "${pids[@]}"; do
   wait "$pid" || fail "flat timing: sta exited with $?"
 done
-grep -h -E '^(FLAT .* drivers|ERROR|Error)' "$work/flat_SS.log" "$work/flat_FF.log"
+grep -h -E '^(FLAT .* drivers|FLAT .* clk driver|ERROR|Error)' "$work/flat_SS.log" "$work/flat_FF.log" | sort -u
 
 # Compare the Liberty's port figures with the flat ones
 timeout 300 "$python" scripts/handoff_readback.py ports ${name}_SS.lib ${name}_FF.lib \
   "$work/flat_SS.log" "$work/flat_FF.log" | tee "$work/ports.log" || fail "ports: comparison exited with $?"
 grep -q ' no arc ' "$work/ports.log" && fail "ports: Liberty arcs missing at some ports"
+grep -q -E 'clk latency (missing|.*reversed)' "$work/ports.log" && fail "ports: Liberty clock latency missing or reversed"
 
 if [ $failures -gt 0 ]; then
   echo "READBACK $rev FAIL ($failures)"

@@ -118,9 +118,11 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Find each port's figure at its pin, counted from the launching edge at the clk port
+# Find each port's figure at its pin, counted from the clk edge at the clk pin
 # Setup is the capture period less the latest arrival that meets, hold the earliest arrival
-# that meets, and an output's figure its arrival. The unit's uncertainty stays in.
+# that meets, and an output's figure its arrival. The unit's uncertainty stays in. The delay of
+# the SDC's driver up to the clk pin is taken out, because the Liberty counts from the pin and the
+# chip times its own driver.
 set side [dict get {SS max FF min TT max} $corner]
 foreach port [split [setting READBACK_PORTS]] {
   set direction [get_property [get_ports $port] direction]
@@ -132,9 +134,12 @@ foreach port [split [setting READBACK_PORTS]] {
   sta::redirect_string_begin
   report_checks {*}$paths -path_delay $side -digits 2
   set report [sta::redirect_string_end]
+  sta::redirect_string_begin
+  report_checks {*}$paths -path_delay $side -format full_clock_expanded -digits 2
+  set clock_pins [regexp -all -inline {([-0-9.]+) [v^] clk \(in\)} [sta::redirect_string_end]]
   set edges [regexp -all -inline {([-0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)} $report]
   set pin_line "(\[-0-9.\]+) \[v^\] [string map {[ {\[} ] {\]}} $port] \\((?:in|out)\\)"
-  if {[llength $edges] < 4 || ![regexp {([-0-9.]+)\s+slack} $report -> slack]
+  if {[llength $edges] < 4 || [llength $clock_pins] < 2 || ![regexp {([-0-9.]+)\s+slack} $report -> slack]
       || ![regexp $pin_line $report -> arrival]} {
     puts "FLAT $corner $port none"
     continue
@@ -142,15 +147,19 @@ foreach port [split [setting READBACK_PORTS]] {
   set launch [lindex $edges 1]
   set capture [lindex $edges 3]
   if {$direction eq "output"} {
-    set figure [expr {$arrival - $launch}]
+    set driver [expr {[lindex $clock_pins 1] - $launch}]
+    set figure [expr {$arrival - $launch - $driver}]
     set kind [dict get {max clock_to_output min clock_to_output_min} $side]
   } elseif {$side eq "max"} {
-    set figure [expr {$capture - $arrival - $slack}]
+    set driver [expr {[lindex $clock_pins end] - $capture}]
+    set figure [expr {$capture - $arrival - $slack + $driver}]
     set kind setup
   } else {
-    set figure [expr {$arrival - $slack - $capture}]
+    set driver [expr {[lindex $clock_pins end] - $capture}]
+    set figure [expr {$arrival - $slack - $capture - $driver}]
     set kind hold
   }
+  puts [format "FLAT %s clk driver %.1f" $corner $driver]
   regexp {Startpoint: (\S+)} $report -> start
   regexp {Endpoint: (\S+)} $report -> end
   set basis [expr {[string match *fakeregfile_128x64* $report] ? "estimate" : "exact"}]
