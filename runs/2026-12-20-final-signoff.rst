@@ -82,6 +82,39 @@ top with bank 1 moved one site east it failed as it must::
 The final revision's ``[frozen]`` tables, against the base revision's routed databases, kept ports, pin
 shapes, pin order and outline at both levels (``frozen 4 of 4 items passed``).
 
+Surviving mutants
+-----------------
+
+Every survivor of the recorded runs was read against the specification. Two of them led to new tests
+before the recorded runs (a deep packed cancellation in every bank, and an update for an idle bank queued
+behind a head that waits for credit), and one after them (overflow and INVALID in each half on a word of
+every bank, which catches ``low_overflow`` stuck at 0 in the final bank). The rest change nothing that the
+ports or registers show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (both revisions unless noted)
+     - Why no port or register shows it
+   * - ``sau_xbar.sv:160``, ``work[b]`` stuck at 1
+     - It only holds a bank's clock gate open, so it costs power and nothing else.
+   * - ``sau_bank_store.sv:77``, bit 1 of ``fill_row``'s next value inverted in bank 1
+     - The +0.0 fill then visits rows 2, 1, 0, 3 in each group of four, still writes all 128 rows and
+       ends on the same cycle. A mutant of the reset value alone is caught by ``test=resets``.
+   * - ``sau_clock_gate.sv:10``, test enable inverted at bank 2's gate
+     - Bank 2's clock runs freely, which is the ungated behaviour that the gating must match.
+   * - ``sau_lane_in.sv:156``, ``u_lane1.empty`` stuck at 1
+     - The entry it hides is always granted in that cycle, because the credit count is still full, so
+       the quiet count that a mode change waits for cannot change.
+   * - ``sau_stream_port.sv:219``, ``drain_stopped`` stuck at 0 in ``bank_activity`` (control)
+     - It keeps the bank clocks on longer in DRAIN: power only.
+   * - ``sau_xbar.sv:162``, ``credits[b] != FULL`` stuck at 0 (control)
+     - Redundant with the skid, hold counter and bank busy terms of the same enable: power only.
+   * - ``sau_hazard.sv:88``, ``held_valid`` stuck at 0 in ``busy`` (bank, control)
+     - The hold register only feeds the forward select, and its sum is already written, so ``busy``
+       falling one cycle earlier can only end a mode change one cycle earlier, a cycle that the
+       specification leaves free.
+
 Thin margins and their causes
 -----------------------------
 
