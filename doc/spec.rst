@@ -643,7 +643,9 @@ page, independently of the RTL, and compares the drained beats with the referenc
 
 The bank's unit bench (``tb/unit/sau_bank_tb.sv``) asserts the nine-cycle latency without contention,
 that no landing slot is written while full, and that every update reaches I with the format bit of its own
-lane at acceptance. In ``test=formats`` lane 0 sends a binary64 stream to one word and ``CTRL.FORMAT0`` is
+lane at acceptance. The adder's unit bench (``tb/unit/sau_fpadd_tb.sv``) runs the directed binary32 cases
+of ``tests/cases/fpadd_binary32.txt`` in both operand orders, and random binary64 and packed vectors,
+with the format changing from cycle to cycle, against its own model of both formats. In ``test=formats`` lane 0 sends a binary64 stream to one word and ``CTRL.FORMAT0`` is
 set while its updates still wait, and each waiting update must be added in the format with which it was
 accepted. The run counts the waiting updates from the acceptance cycles and the five-cycle chain limit.
 Two Murphi models check the protocol at the smallest size at which requests collide.
