@@ -38,7 +38,8 @@ as ``REV`` below), so that both sets can sit side by side. The cell is ``merrick
      - One per corner, written from the routed design with one corner loaded at a time, for static
        timing at the chip (OpenSTA or any Liberty reader). Every arc is against ``clk``, and the AXI
        pins are timed as "Timing at the pins" describes. Arcs that pass through the SRAMs rest on the
-       macro's typical view and are estimates.
+       macro's typical view and are estimates. ``VDD`` and ``VSS`` appear as plain input pins without
+       ``pg_pin`` groups, as ``write_timing_model`` writes them; declare them as supplies in your tool.
    * - Netlist
      - ``merrick_sau_REV.v``
      - The top followed by the ``sau_bank`` netlist, scan inserted.
