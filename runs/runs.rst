@@ -117,3 +117,43 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - 1,336.9 cells, 16,587.2 core
      - 2026-12-20-top-signoff.rst
+   * - Final revision, bank trial in the base's outline
+     - sau_bank
+     - global route
+     - +7.8
+     - 0
+     - +12.3 (FF)
+     - 0
+     - not run
+     - 1,548.3 cells, 2,983.9 core
+     - 2026-12-20-final-bank-placement.rst
+   * - Final revision, bank, recorded run (SIGNOFF PASS)
+     - sau_bank
+     - GDS, full sign-off
+     - +3.1
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0 (router 0)
+     - 1,658.8 cells, 2,983.9 core
+     - 2026-12-20-final-signoff.rst
+   * - Final revision, top after the hold ECO, recorded run (SIGNOFF PASS)
+     - merrick_sau
+     - GDS, full sign-off
+     - +35.1
+     - 0
+     - +1.0 (FF, shift)
+     - 0
+     - 0 (router 0)
+     - 1,338.6 cells, 16,587.2 core
+     - 2026-12-20-final-signoff.rst
+   * - Release 1.0, both revisions from a clean checkout (four SIGNOFF PASS, release runs)
+     - both
+     - GDS, full sign-off, hand-off
+     - as the recorded runs
+     - 0
+     - as the recorded runs
+     - 0
+     - 0 (router 0)
+     - as the recorded runs
+     - 2026-12-20-release.rst

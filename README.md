@@ -15,11 +15,14 @@ plan and of the final revision in `doc/design_review.rst` and the notes for chip
 
 ## Status
 
-Both revisions are routed to GDS at both levels from one set of floorplan scripts, with the same outline,
-pins, bank places and SRAM places, and `signoff` gives **SIGNOFF PASS** at every level: `sau_bank-base`,
-`merrick_sau-base`, `sau_bank-final` and `merrick_sau-final` (runs/2026-12-20-final-signoff.rst, working
-runs at commit 0860ea8, all recorded in runs/signoff.csv). The project's own checks pass on the databases
-of both revisions, and `make revisions-match` shows the same outline, bank and SRAM places in both.
+**Release 1.0 is commit 440ab6b.** From a clean checkout of it, `make release` built both revisions to
+GDS at both levels from one set of floorplan scripts, with the same outline, pins, bank places and SRAM
+places, and `signoff --release` gave **SIGNOFF PASS** at every level: `sau_bank-base`, `merrick_sau-base`,
+`sau_bank-final` and `merrick_sau-final`. The project's own checks passed on the databases of both
+revisions, `make revisions-match` showed the same outline, bank and SRAM places in both, and the hand-off
+views of both revisions were written and read back (runs/2026-12-20-release.rst, 127 minutes). The
+figures below come from that run and equal those of the working runs in runs/2026-12-20-final-signoff.rst
+and runs/signoff.csv. Later commits change only documents and records.
 
 **RTL freeze.** The RTL of the base revision is frozen. The final revision's packed path sits under
 `SAU_REV_FINAL`, and the base's synthesized netlist is unchanged by it (runs/2026-12-20-final-bank-placement.rst).
@@ -40,13 +43,13 @@ of both revisions, and `make revisions-match` shows the same outline, bank and S
 | Idle power / full load, standard cells | at most 15% | 3.33% | 3.19% | `make idle-power` |
 | Static IR drop, bank and top shares | 0.8% and 1.2% | 0.54%; 0.85% VDD, 1.05% VSS | 0.54%; 0.90% VDD, 0.95% VSS | sign-off |
 | Router and DRC violations | 0 | 0 at both levels | 0 at both levels | sign-off (the top's deck samples 36 of 176 windows) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 26, 18; bank 30, 19 | top 26, 18; bank 30, 19 | sign-off, `make mutants` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 26, 18; bank 30, 19 | top 26, 18; bank 30, 19 | sign-off; survivors in runs/2026-12-20-final-signoff.rst |
 | Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels | sign-off |
 | Power on the workload, TT | | 52.7 mW | 53.3 mW | sign-off |
 
-Figures of the base come from the recorded runs of runs/2026-12-20-top-signoff.rst and
-runs/2026-12-20-final-signoff.rst; figures of the final revision from runs/2026-12-20-final-signoff.rst.
-Timing and power through the SRAMs rest on their typical-only view and are estimates.
+Every figure is from the release run at commit 440ab6b (runs/2026-12-20-release.rst), except the cell
+counts, which are from the first synthesis of each revision. Timing and power through the SRAMs rest on
+their typical-only view and are estimates.
 
 ## Running the checks
 
@@ -90,7 +93,11 @@ for the drop analysis in `signoff/merrick_sau.toml`.
 - Thin margins: the bank's setup on the update port into the landing slots (+9.4 ps base, +3.1 ps final)
   and the top's shift-mode hold at FF on the AXI inputs (+3.6 ps base, +1.0 ps final). Their causes are
   in runs/2026-12-20-final-signoff.rst; the hold ECO repairs the func relation only.
-- The top's DRC covers the 36 of 176 windows that the deck samples in each run.
+- The top's DRC covers the 36 of 176 windows that the deck samples in each run. Four more draws on the
+  final top were clean, but which windows they took is not reported.
+- The Liberty views carry the supplies as plain pins without `pg_pin` groups, and their arcs are
+  nominal, so the integration notes ask for hold at the unit's outputs to be timed flat
+  (runs/2026-12-20-handoff-readback.rst).
 - Mutants that survive change clock power only or nothing at the ports (runs/2026-12-20-second-review.rst
   and runs/2026-12-20-final-signoff.rst).
 - The packed format's rounding rules await the customer's approval (doc/integration.rst).
