@@ -4,7 +4,8 @@ Merrick-SAU interface
 Merrick-SAU keeps 1,024 running sums of binary64 values and adds updates to them in a fixed order. You
 send updates on two lanes, load and drain the sums over a 256-bit stream port, and set the mode and read
 counts and errors over AXI4-Lite. This page gives everything that can be seen at the ports and registers,
-so that you can drive the unit and check it from the outside.
+so that you can drive the unit and check it from the outside. It describes the parts of ECO 1, and `ECO 1`_
+gives what a release 1.0 part does differently.
 
 Ports
 -----
@@ -276,7 +277,7 @@ DRAIN_COUNT.
      - ID
      - RO
      - see fields
-     - [31:16] 0x5341, [15:8] revision (0x01 base, 0x02 final), [7:0] buffer entries per bank
+     - [31:16] 0x5341, [15:8] revision field, [7:0] buffer entries per bank
    * - 0x004
      - CTRL
      - RW
@@ -319,6 +320,27 @@ in the final revision. In the base revision they read as zero and writes to them
 wrap at 2^32 and are cleared only by the core reset. A count includes a transfer from the second core cycle
 after it on.
 
+The revision field ``ID[15:8]`` holds the ECO level in its high nibble and the revision in its low nibble:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID[15:8]``
+     - Revision
+     - Release
+   * - 0x01
+     - base
+     - 1.0
+   * - 0x02
+     - final
+     - 1.0
+   * - 0x11
+     - base
+     - ECO 1
+   * - 0x12
+     - final
+     - ECO 1
+
 The error flags are set by these events:
 
 .. list-table::
@@ -331,12 +353,32 @@ The error flags are set by these events:
    * - OVERFLOW
      - an addition gives infinity from two finite operands
    * - BAD_MODE
-     - a write to CTRL has MODE = 3; MODE keeps its old value, and the other fields are written
+     - a reserved-mode write to ``CTRL`` (see `Writes to CTRL`_)
    * - BAD_ADDRESS
      - an access to an offset above 0x01C
 
 Writing 1 to a flag clears it. If the event that sets a flag happens in the same core cycle as the write
 that clears it, the flag stays set.
+
+Writes to CTRL
+~~~~~~~~~~~~~~
+
+Byte lane 0 of a ``CTRL`` write carries MODE and CLEAR_ON_DRAIN, and byte lane 1 carries FORMAT0 and
+FORMAT1, which only the final revision writes.
+
+A write whose byte lane 0 holds MODE = 3 (``s_axi_wstrb[0]`` = 1 and ``s_axi_wdata[1:0]`` = 3) is a
+reserved-mode write. It changes no field of ``CTRL``, so MODE, CLEAR_ON_DRAIN, FORMAT0 and FORMAT1 keep
+their values whatever the rest of the write holds, and it sets ``ERROR.BAD_MODE``. A write with
+``s_axi_wstrb[0]`` = 0 is not a reserved-mode write, whatever ``s_axi_wdata[1:0]`` holds, and its byte lane
+1 is written as usual.
+
+A reserved-mode write is decoded at the AXI edge at which it is accepted, the edge at which any other
+``CTRL`` write takes effect, and ``CTRL`` keeps every field at that edge. Every update therefore keeps its
+lane's format, and a DRAIN pass that has not started yet takes the ``CLEAR_ON_DRAIN`` value that ``CTRL``
+held before the write. ``BAD_MODE`` is set like the other flags in the table above, and a W1C of
+``BAD_MODE`` accepted after the reserved-mode write clears it. The write leaves nothing behind but the
+flag, so the next ``CTRL`` write is taken as usual, however soon it follows. Both resets treat a
+reserved-mode write like any other write (see `Clocks and resets`_).
 
 AXI4-Lite rules
 ~~~~~~~~~~~~~~~
@@ -431,3 +473,18 @@ Scan
 With ``test_mode`` and ``scan_en`` high and ``clk`` at up to 100 MHz, the eight chains shift from
 ``scan_in[c]`` to ``scan_out[c]``. Every clock gate is open in test mode. The reset synchronizers are not on
 the chains. Hold ``test_mode`` and ``scan_en`` low in normal operation.
+
+ECO 1
+-----
+
+ECO 1 changes the register file of both revisions. A write with the reserved mode no longer changes
+``CTRL`` (see `Writes to CTRL`_), because in release 1.0 one such write could flip a lane's format under
+running traffic while the mode stayed. The revision field of ``ID`` now carries the ECO level as well.
+Ports, pins and timing are those of release 1.0.
+
+A release 1.0 part keeps MODE on a reserved-mode write and sets ``BAD_MODE``, but writes CLEAR_ON_DRAIN
+and, in the final revision, FORMAT0 and FORMAT1 from the same write, under the usual strobe and edge rules.
+Its revision field reads the release 1.0 values of the table under `Registers`_.
+
+Software tells the parts apart by the ECO level in ``ID[15:12]``. Apart from ``ID``, the parts differ only
+for software that writes MODE = 3.
