@@ -661,6 +661,25 @@ four-state reset simulation in which no control output is unknown after reset.
 
 .. include:: ../model/murphi/models.rst
 
+ECO 1
+-----
+
+ECO 1 is a late change to ``sau_regs`` in both revisions. Its rule and the revision values are given on
+the interface page (Writes to CTRL, and the revision field under Registers). The reserved-mode decode, a
+``CTRL`` write with ``s_axi_wstrb[0]`` set and ``s_axi_wdata[1:0]`` at 3, already fed the ``BAD_MODE``
+request and now also gates the write enable of ``CTRL``, so a reserved-mode write leaves every field. The
+revision field of ``ID`` comes from a constant of its own, with the ECO level in its high nibble. Ports,
+pins, timing budgets and the bank partition are unchanged.
+
+The RTL and testbench changes are kept as patches in ``eco/``, and make applies them to a copy of the tree
+under ``build/``. ``rtl/`` and the release 1.0 testbench stay frozen, so make still rebuilds the release 1.0
+databases.
+
+The ECO is a scripted stage on the routed release 1.0 top of each revision. It adds only the changed logic,
+moves no release 1.0 cell, and repairs hold in both modes (func and shift). The release 1.0 banks are used
+unchanged. Each ECO'd top has a sign-off configuration of its own, ``signoff/merrick_sau.toml`` run with
+``rev=base_eco1`` or ``rev=final_eco1``.
+
 Out of scope
 ------------
 
