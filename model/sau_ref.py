@@ -2,6 +2,7 @@
 # Merrick-SAU reference model
 
 import argparse
+import collections
 import math
 import pathlib
 import struct
@@ -16,10 +17,19 @@ CANONICAL_NAN64 = 0x7FF8000000000000
 CANONICAL_NAN32 = 0x7FC00000
 MASK32 = 0xFFFFFFFF
 MASK64 = 0xFFFFFFFFFFFFFFFF
-SELFTEST_LOG = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "ref_selftest.txt"
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+SELFTEST_LOG = CASES / "ref_selftest.txt"
+SELFTEST_CTRL_LOG = CASES / "ref_selftest_ctrl.txt"
+MODES = ("ACCUMULATE", "LOAD", "DRAIN")
+RESERVED_MODE = 3
 
-# Events of one cycle are applied in this order, updates lane 0 first
-ORDER_IN_CYCLE = {"RESET": 0, "MODE": 1, "FORMAT": 1, "LOAD": 2, "UPD": 2, "DRAIN": 3, "SUM": 4}
+# Events of one cycle are applied in this order, updates lane 0 first.
+# A CTRL write comes after the transfers accepted at its edge, because they
+# still take the old fields.
+ORDER_IN_CYCLE = {"RESET": 0, "MODE": 1, "FORMAT": 1, "LOAD": 2, "UPD": 2, "DRAIN": 3, "CTRL": 4, "SUM": 5}
+
+Ctrl = collections.namedtuple("Ctrl", "mode clear formats")
+CTRL_RESET = Ctrl(mode=0, clear=0, formats=(0, 0))
 
 
 class LogError(Exception):
@@ -74,6 +84,25 @@ def add_packed(a, b):
     return (high << 32) | low, low_invalid or high_invalid, low_overflow or high_overflow
 
 
+# Register writes
+
+def write_ctrl(ctrl, data, strobe, eco, final):
+    reserved = bool(strobe & 1) and (data & 3) == RESERVED_MODE
+
+    # Keep every field on a reserved-mode write from ECO 1 on
+    if reserved and eco >= 1:
+        return ctrl, True
+
+    mode, clear, formats = ctrl
+    if strobe & 1:
+        if not reserved:
+            mode = data & 3
+        clear = (data >> 4) & 1
+    if strobe & 2 and final:
+        formats = ((data >> 8) & 1, (data >> 9) & 1)
+    return Ctrl(mode, clear, formats), reserved
+
+
 # Log parsing
 
 def parse_hex(token, digits, line_number):
@@ -102,7 +131,8 @@ def parse_event(fields, line_number):
     cycle = parse_int(fields[0], 0, 2**63, line_number)
     kind = fields[1]
     args = fields[2:]
-    counts = {"RESET": [0], "MODE": [1, 2], "FORMAT": [2], "UPD": [3], "LOAD": [1], "DRAIN": [3], "SUM": [2]}
+    counts = {"RESET": [0], "MODE": [1, 2], "FORMAT": [2], "CTRL": [2], "UPD": [3], "LOAD": [1], "DRAIN": [3],
+              "SUM": [2]}
     if kind not in counts:
         raise LogError(f"line {line_number}: unknown event '{kind}'")
     if len(args) not in counts[kind]:
@@ -119,6 +149,9 @@ def parse_event(fields, line_number):
     elif kind == "FORMAT":
         event["lane"] = parse_int(args[0], 0, 1, line_number)
         event["format"] = parse_int(args[1], 0, 1, line_number)
+    elif kind == "CTRL":
+        event["data"] = parse_hex(args[0], 8, line_number)
+        event["strobe"] = parse_hex(args[1], 1, line_number)
     elif kind == "UPD":
         event["lane"] = parse_int(args[0], 0, 1, line_number)
         event["word"] = parse_int(args[1], 0, WORDS - 1, line_number)
@@ -154,17 +187,21 @@ def beat_hex(data):
 
 
 class Unit:
-    def __init__(self, check):
+    def __init__(self, check, eco=0, final=True):
         self.check = check
+        self.eco = eco
+        self.final = final
         self.words = [0] * WORDS
-        self.formats = [0, 0]
+        self.ctrl = CTRL_RESET
         self.load_beat = None
         self.drain = None
         self.passes = []
         self.invalid = 0
         self.overflow = 0
+        self.bad_mode = 0
         self.compared = 0
         self.mismatches = []
+        self.mismatched_events = []
 
     def beat_data(self, beat):
         data = 0
@@ -181,6 +218,7 @@ class Unit:
 
     def mismatch(self, event, text):
         self.mismatches.append(f"cycle {event['cycle']} (line {event['line']}): {text}")
+        self.mismatched_events.append(event)
 
     def close_load(self):
         self.load_beat = None
@@ -205,6 +243,9 @@ class Unit:
         # A pass stays open after the mode is left, for the beats already taken or read,
         # until other traffic, a new pass or a reset
         kind = event["kind"]
+        if kind == "CTRL":
+            self.write(event)
+            return
         if kind in ("RESET", "UPD", "DRAIN") or (kind == "MODE" and event["mode"] != "ACCUMULATE"):
             self.close_load()
         if kind in ("RESET", "UPD", "LOAD") or (kind == "MODE" and event["mode"] != "ACCUMULATE"):
@@ -212,13 +253,18 @@ class Unit:
 
         if kind == "RESET":
             self.words = [0] * WORDS
+            self.ctrl = CTRL_RESET
         elif kind == "MODE":
+            self.ctrl = self.ctrl._replace(mode=MODES.index(event["mode"]))
             if event["mode"] == "LOAD":
                 self.load_beat = 0
             elif event["mode"] == "DRAIN":
+                self.ctrl = self.ctrl._replace(clear=event["clear"])
                 self.drain = {"clear": event["clear"], "beats": []}
         elif kind == "FORMAT":
-            self.formats[event["lane"]] = event["format"]
+            formats = list(self.ctrl.formats)
+            formats[event["lane"]] = event["format"]
+            self.ctrl = self.ctrl._replace(formats=tuple(formats))
         elif kind == "UPD":
             self.update(event)
         elif kind == "LOAD":
@@ -231,9 +277,18 @@ class Unit:
                 self.mismatch(event, f"word {event['word']} expected {self.words[event['word']]:016x}, "
                               f"log has {event['value']:016x}")
 
+    def write(self, event):
+        ctrl, bad_mode = write_ctrl(self.ctrl, event["data"], event["strobe"], self.eco, self.final)
+        self.bad_mode += bad_mode
+
+        # Enter a new mode as a MODE line does
+        if ctrl.mode != self.ctrl.mode:
+            self.apply(dict(event, kind="MODE", mode=MODES[ctrl.mode], clear=ctrl.clear))
+        self.ctrl = ctrl
+
     def update(self, event):
         word = event["word"]
-        if self.formats[event["lane"]]:
+        if self.ctrl.formats[event["lane"]]:
             result, invalid, overflow = add_packed(self.words[word], event["value"])
         else:
             result, invalid, overflow = add_binary64(self.words[word], event["value"])
@@ -284,11 +339,11 @@ def print_expected(unit, sums):
     if sums:
         for word, value in enumerate(unit.words):
             print(f"SUM {word} {value:016x}")
-    print(f"FLAGS invalid {unit.invalid} overflow {unit.overflow}")
+    print(f"FLAGS invalid {unit.invalid} overflow {unit.overflow} bad_mode {unit.bad_mode}")
 
 
-def check_log(path, quiet=False):
-    unit = Unit(check=True)
+def check_log(path, quiet=False, eco=0, final=True):
+    unit = Unit(check=True, eco=eco, final=final)
     unit.run(read_events(path))
     for text in unit.mismatches[:20]:
         print(f"MISMATCH {text}")
@@ -345,6 +400,48 @@ def selftest():
         print("selftest: FAIL hand-computed log")
         failed += 1
 
+    # Decode CTRL writes at both ECO levels, starting in DRAIN
+    start = Ctrl(mode=2, clear=0, formats=(0, 0))
+    writes = [
+        # eco, final revision, data, strobe, CTRL after, BAD_MODE
+        (0, True, 0x313, 0x3, Ctrl(2, 1, (1, 1)), True),
+        (1, True, 0x313, 0x3, start, True),
+        (0, False, 0x313, 0x3, Ctrl(2, 1, (0, 0)), True),
+        (1, False, 0x313, 0x3, start, True),
+        (0, True, 0x303, 0x2, Ctrl(2, 0, (1, 1)), False),
+        (1, True, 0x303, 0x2, Ctrl(2, 0, (1, 1)), False),
+        (1, False, 0x303, 0x2, start, False),
+        (1, True, 0x211, 0x3, Ctrl(1, 1, (0, 1)), False),
+    ]
+    wrong = 0
+    for eco, final, data, strobe, expected, bad_mode in writes:
+        result = write_ctrl(start, data, strobe, eco, final)
+        if result != (expected, bad_mode):
+            print(f"selftest: FAIL ECO {eco} {'final' if final else 'base'} CTRL write {data:08x} strobe {strobe:x} "
+                  f"gives {result}, expected {(expected, bad_mode)}")
+            wrong += 1
+    if wrong == 0:
+        print(f"selftest: {len(writes)} CTRL writes decoded as release 1.0 and ECO 1")
+        passed += 1
+    else:
+        failed += 1
+
+    # Check the CTRL log as ECO 1, then as release 1.0, which must differ on exactly these lines
+    if check_log(SELFTEST_CTRL_LOG, eco=1):
+        passed += 1
+    else:
+        print("selftest: FAIL hand-computed CTRL log at ECO 1")
+        failed += 1
+    unit = Unit(check=True, eco=0)
+    unit.run(read_events(SELFTEST_CTRL_LOG))
+    differ = sorted((event["kind"], event.get("word", event.get("beat"))) for event in unit.mismatched_events)
+    if differ == [("DRAIN", 0), ("SUM", 0), ("SUM", 1)]:
+        print("selftest: release 1.0 differs from ECO 1 on words 0 and 1 and drain beat 0 only")
+        passed += 1
+    else:
+        print(f"selftest: FAIL release 1.0 differs from ECO 1 on {differ}")
+        failed += 1
+
     print(f"selftest: {passed} passed, {failed} failed")
     return failed == 0
 
@@ -355,8 +452,13 @@ def main():
     parser.add_argument("log", nargs="?", help="log file; only lines that begin with 'LOG ' are read")
     parser.add_argument("--check", action="store_true", help="compare the log's DRAIN and SUM lines")
     parser.add_argument("--sums", action="store_true", help="also print every word's final sum")
-    parser.add_argument("--selftest", action="store_true", help="run the built-in checks and the hand-computed log")
+    parser.add_argument("--selftest", action="store_true", help="run the built-in checks and the hand-computed logs")
+    parser.add_argument("--eco", type=int, choices=(0, 1), default=0,
+                        help="ECO level whose rule CTRL lines follow: 0 for release 1.0 (default), 1 for ECO 1")
+    parser.add_argument("--revision", choices=("base", "final"), default="final",
+                        help="revision whose rule CTRL lines follow; base ignores the format bits (default final)")
     options = parser.parse_args()
+    final = options.revision == "final"
 
     try:
         if options.selftest:
@@ -364,8 +466,8 @@ def main():
         if options.log is None:
             parser.error("a log file is needed")
         if options.check:
-            return 0 if check_log(options.log) else 1
-        unit = Unit(check=False)
+            return 0 if check_log(options.log, eco=options.eco, final=final) else 1
+        unit = Unit(check=False, eco=options.eco, final=final)
         unit.run(read_events(options.log))
         print_expected(unit, options.sums)
         return 0
