@@ -673,7 +673,8 @@ pins, timing budgets and the bank partition are unchanged.
 
 The RTL and testbench changes are kept as patches in ``eco/``, and make applies them to a copy of the tree
 under ``build/``. ``rtl/`` and the release 1.0 testbench stay frozen, so make still rebuilds the release 1.0
-databases.
+databases. The reference model decodes ``CTRL`` writes by the rule of release 1.0 or of ECO 1 (its ``--eco``
+option), and its self-test runs one hand-computed log at both levels.
 
 The ECO is a scripted stage on the routed release 1.0 top of each revision. It adds only the changed logic,
 moves no release 1.0 cell, and repairs hold in both modes (func and shift). The release 1.0 banks are used
