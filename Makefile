@@ -20,6 +20,7 @@ help:
 
 include flow/sau_bank.mk
 include flow/merrick_sau.mk
+include flow/eco1.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -64,8 +65,19 @@ early: bank-place top-place-early
 	signoff run signoff/sau_bank.toml -D rev=$(REV) --early $(BUILD)/sau_bank/3_2_place.odb --out $(SIGNOFF_OUT)/sau_bank-early
 	signoff run signoff/merrick_sau.toml -D rev=$(REV) -D bank_views=/placed --early $(BUILD)/merrick_sau/3_2_place.odb --out $(SIGNOFF_OUT)/merrick_sau-early
 
+# function checks of the ECO 1 design, on the patched copy of the sources
+eco-bench: eco-src
+	signoff run signoff/merrick_sau.toml -D rev=$(ECO_REV) --only lock,design,bench --out $(SIGNOFF_OUT)/merrick_sau-eco1-bench
+
+eco-mutants: eco-src
+	signoff run signoff/merrick_sau.toml -D rev=$(ECO_REV) --only mutants,coverage --out $(SIGNOFF_OUT)/merrick_sau-eco1-mutants
+
+eco-four-state: eco-src
+	REV=$(ECO_REV) FOUR_STATE_BUILD=$(abspath $(ECO_BUILD))/checks/four-state bash scripts/four_state.sh
+
 # CI: every step runs and is reported, the first failure does not hide the rest
-CI_STEPS = bench mutants unit bank-place top-place-early early checks checks-bad
+# The frozen 1.0 design keeps its bench; mutants and coverage run on the ECO 1 design.
+CI_STEPS = bench eco-bench eco-mutants eco-four-state unit bank-place top-place-early early checks checks-bad
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -89,13 +101,29 @@ signoff-revision: signoff-flow
 	STAGE=6_final scripts/run_steps.sh checks layout-checks checks-bad layout-checks-bad || status=1; \
 	exit $$status
 
-# Both revisions: the flows side by side, then sign-off side by side, since the final revision's
-# frozen tables read the base revision's routed databases, and then the floorplan match
+# ECO 1 of one revision: the ECO stages on the routed 1.0 top, its sign-off run and the project's
+# own checks on the ECO database. The 1.0 banks are the ones signed off by signoff-revision.
+# The checks run with the ECO's build folder and revision, which the command line of this make
+# would override, so MAKEFLAGS is cleared for them.
+eco-flow: signoff-flow eco-final eco-reports
+
+signoff-eco: eco-flow
+	status=0; \
+	signoff run signoff/merrick_sau.toml -D rev=$(ECO_REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	MAKEFLAGS= STAGE=6_final BUILD=$(ECO_BUILD) REV=$(ECO_REV) POWER_BENCH=$(ECO_SRC)/tb/merrick_sau_tb.sv \
+	  scripts/run_steps.sh checks layout-checks checks-bad layout-checks-bad || status=1; \
+	exit $$status
+
+# Both revisions: the 1.0 flows side by side, then their ECOs, then sign-off of 1.0 and of the ECO
+# side by side (the final revision's frozen tables read the base revision's routed databases, and
+# each ECO's the 1.0 top that it changes), and then the floorplan match of both pairs
 signoff:
 	status=0; \
 	scripts/revisions.sh signoff-flow base final || status=1; \
+	scripts/revisions.sh eco-flow base final || status=1; \
 	scripts/revisions.sh signoff-revision base final || status=1; \
-	scripts/run_steps.sh revisions-match revisions-match-bad || status=1; \
+	scripts/revisions.sh signoff-eco base final || status=1; \
+	scripts/run_steps.sh revisions-match revisions-match-bad revisions-match-eco || status=1; \
 	exit $$status
 
 # Release: sign-off of both revisions as release runs, then the hand-off views of both

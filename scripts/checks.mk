@@ -33,7 +33,7 @@ utilization:
 
 # Give it a top database whose core is short enough to break the revision's target: ten rows
 # for the base's 50.5 to 51.5%, thirty for the final's 56% (53.7% on the full core)
-UTIL_BAD_ROWS = $(if $(filter final,$(REV)),30,10)
+UTIL_BAD_ROWS = $(if $(filter final%,$(REV)),30,10)
 utilization-bad:
 	BAD_ROWS=$(UTIL_BAD_ROWS) BAD_KIND=core BAD_IN=$(BUILD)/merrick_sau/$(STAGE).odb BAD_OUT=$(CHECKS_DIR)/bad/merrick_sau_core.odb $(BAD_DATABASE)
 	$(EXPECT_FAIL) '^FAIL +synthesis utilization' -- \
@@ -65,11 +65,18 @@ floorplan-check-bad:
 # Same outline and the same bank and SRAM places and orientations in both revisions' databases
 REVISIONS_ENV = STAGE=$(STAGE) MATCH_TOP_A=build/base/merrick_sau/$(STAGE).odb MATCH_TOP_B=build/final/merrick_sau/$(STAGE).odb \
   MATCH_BANK_A=build/base/sau_bank/$(STAGE).odb MATCH_BANK_B=build/final/sau_bank/$(STAGE).odb
-.PHONY: revisions-match revisions-match-bad
+.PHONY: revisions-match revisions-match-bad revisions-match-eco
 revisions-match revisions-match-bad: STAGE = 6_final
 
 revisions-match:
 	$(REVISIONS_ENV) openroad -exit -no_init scripts/compare_revisions.tcl
+
+# The same for the two ECO 1 tops, whose banks are the 1.0 banks
+revisions-match-eco: STAGE = 6_final
+revisions-match-eco:
+	STAGE=$(STAGE) MATCH_TOP_A=build/base_eco1/merrick_sau/$(STAGE).odb MATCH_TOP_B=build/final_eco1/merrick_sau/$(STAGE).odb \
+	  MATCH_BANK_A=build/base_eco1/sau_bank/$(STAGE).odb MATCH_BANK_B=build/final_eco1/sau_bank/$(STAGE).odb \
+	  openroad -exit -no_init scripts/compare_revisions.tcl
 
 # Move bank 1 of the final revision's top one site east
 revisions-match-bad:
@@ -81,7 +88,8 @@ revisions-match-bad:
 # Each reads the netlists of both levels at STAGE, which is 6_final unless given on the command
 # line, and parasitics extracted from routed databases or estimated from placed ones.
 LAYOUT_CHECKS = scan-shift skew flat-timing idle-power
-LAYOUT_ENV = BUILD=$(BUILD) STAGE=$(STAGE) VIEWS_DIR=$(CHECKS_DIR)/views
+POWER_BENCH ?= tb/merrick_sau_tb.sv
+LAYOUT_ENV = BUILD=$(BUILD) STAGE=$(STAGE) VIEWS_DIR=$(CHECKS_DIR)/views POWER_BENCH=$(POWER_BENCH)
 LAYOUT_VIEWS = $(CHECKS_DIR)/views/$(STAGE)
 
 .PHONY: layout-checks layout-checks-bad $(LAYOUT_CHECKS) $(addsuffix -bad,$(LAYOUT_CHECKS))

@@ -32,11 +32,10 @@ echo "iverilog $(command -v iverilog), version $version"
 # List the sources from the revision's design file
 rev=${REV:-base}
 design=designs/merrick_sau.$rev.json
-defines=()
-[ "$rev" = final ] && defines=(-DSAU_REV_FINAL)
 [ -f "$design" ] || fail "$design is missing"
 [ -f "$cells" ] || fail "clock gate model $cells is missing"
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join("-D" + name for name in json.load(open(sys.argv[1])).get("defines", [])))' "$design")
 [ ${#sources[@]} -gt 0 ] || fail "cannot read the file list of $design"
 for file in "${sources[@]}" model/fakeregfile_128x64.v tb/four_state_tb.sv; do
   [ -f "$file" ] || fail "$file is missing"

@@ -37,7 +37,7 @@ else
   bank_spef=$view_spef
   bank_method=$view_method
 fi
-bench=tb/merrick_sau_tb.sv
+bench=${POWER_BENCH:-tb/merrick_sau_tb.sv}
 for file in "$bench" model/fakeregfile_128x64.v scripts/power_main.cpp constraints/merrick_sau.func.sdc; do
   [ -f "$file" ] || fail "$file is missing"
 done

@@ -9,6 +9,9 @@ proc setting {name default} {
 }
 set build [setting BUILD build/base]
 set rev [setting REV base]
+
+# An ECO keeps the target of the revision that it changes
+regsub {_eco[0-9]+$} $rev {} rev
 set stage [setting STAGE 3_2_place]
 set top_netlist [setting UTIL_TOP_NETLIST $build/merrick_sau/1_synth.v]
 set bank_netlist [setting UTIL_BANK_NETLIST $build/sau_bank/1_synth.v]

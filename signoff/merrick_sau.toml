@@ -27,12 +27,6 @@ sdc = ["constraints/merrick_sau.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.v"]
 
-# hardened bank partition
-[[macro]]
-name = "sau_bank"
-lef = "build/$rev/sau_bank$bank_views/sau_bank.lef"
-gds = "build/$rev/sau_bank/6_final.gds"
-lib = { slow = "build/$rev/sau_bank$bank_views/sau_bank_slow.lib", fast = "build/$rev/sau_bank$bank_views/sau_bank_fast.lib", typical = "build/$rev/sau_bank$bank_views/sau_bank_typical.lib" }
 
 [[crossing]]
 scheme = "reset"
