@@ -106,10 +106,12 @@ release:
 	exit $$status
 
 # Hand-off views of the routed revision: database, GDS, LEF, Liberty per corner, netlist, SPEF and
-# SDC per mode, each named by revision so that both sets can sit side by side
+# SDC per mode, each named by revision so that both sets can sit side by side. The Liberty views
+# get the kit's supply pins from scripts/liberty_supplies.py, and write_timing_model's own output
+# stays in raw/.
 HANDOFF = build/handoff/$(REV)
 HANDOFF_NAME = $(HANDOFF)/merrick_sau_$(REV)
-handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc
+handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc scripts/liberty_supplies.py
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/merrick_sau/6_final.odb $(HANDOFF_NAME).odb
 	cp $(BUILD)/sau_bank/6_final.odb $(HANDOFF)/sau_bank_$(REV).odb
@@ -123,6 +125,11 @@ handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc
 	  TOP_DIR=$(abspath $(BUILD))/merrick_sau HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=$$view REV=$(REV) \
 	  BANK_VIEWS=$(abspath $(BUILD))/sau_bank PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(HANDOFF)/views_$$view.log flow/handoff.tcl || exit 1; \
+	done
+	for corner in SS TT FF; do \
+	  rm -f $(HANDOFF_NAME)_$$corner.lib; \
+	  $(PYTHON) scripts/liberty_supplies.py --corner $$corner --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    $(HANDOFF)/raw/merrick_sau_$(REV)_$$corner.lib $(HANDOFF_NAME)_$$corner.lib || exit 1; \
 	done
 
 # layout picture of the top with the banks' contents

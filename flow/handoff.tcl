@@ -28,9 +28,11 @@ read_spef $build/6_final.spef
 set pin_slew [dict get {slow 97 typical 61 fast 42} $view]
 set_input_transition $pin_slew [all_inputs]
 
-# Write the view, named after the kit's corner
+# Write the raw view, named after the kit's corner
+# The view handed off is a copy of it with the kit's supply pins, which make handoff writes.
 set corner [dict get {slow SS typical TT fast FF} $view]
-set liberty $out/${view_name}_$corner.lib
+file mkdir $out/raw
+set liberty $out/raw/${view_name}_$corner.lib
 write_timing_model -library_name ${view_name}_$corner -cell_name merrick_sau $liberty
 
 # Measure the clock latency at clk into every sink
