@@ -132,11 +132,12 @@ handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc scripts/
 	    $(HANDOFF)/raw/merrick_sau_$(REV)_$$corner.lib $(HANDOFF_NAME)_$$corner.lib || exit 1; \
 	done
 
-# layout picture of the top with the banks' contents
-picture: $(BUILD)/merrick_sau/3_2_place.odb $(BUILD)/sau_bank/3_2_place.odb
-	TOP_DB=$(BUILD)/merrick_sau/3_2_place.odb BANK_DB=$(BUILD)/sau_bank/3_2_place.odb SHAPES=$(BUILD)/layout-shapes.txt \
+# Floorplan picture of the routed top with the banks' contents. The README shows the final
+# revision's (make picture REV=final), copied to runs/layout-top-final.png.
+picture: $(BUILD)/merrick_sau/6_final.odb $(BUILD)/sau_bank/6_final.odb scripts/layout_shapes.tcl scripts/layout_png.py
+	TOP_DB=$(BUILD)/merrick_sau/6_final.odb BANK_DB=$(BUILD)/sau_bank/6_final.odb SHAPES=$(BUILD)/layout-shapes.txt \
 	  openroad -exit -no_init scripts/layout_shapes.tcl
-	klayout -zz -r scripts/layout_png.py -rd shapes=$(BUILD)/layout-shapes.txt -rd png=$(BUILD)/layout-top-placed.png -rd size=420
+	klayout -zz -r scripts/layout_png.py -rd shapes=$(BUILD)/layout-shapes.txt -rd png=$(BUILD)/layout-top-$(REV).png -rd size=360
 
 # Supply feed points of the top for sign-off's drop analysis, from the top's grid; copy the printed
 # lines into the [power] table of signoff/merrick_sau.toml when the grid changes

@@ -6,9 +6,9 @@ import pya
 size = int(globals().get("size", "600"))
 colors = {
     "die": "#000000",
-    "bank": "#1f4e9c",
+    "bank": "#14326b",
     "sram": "#d94f1e",
-    "bank_cell": "#8fb3e8",
+    "bank_cell": "#7fa6e0",
     "top_cell": "#3a9c3a",
     "pin": "#c00000",
 }
@@ -44,7 +44,7 @@ for kind, color in reversed(list(colors.items())):
     properties.fill_color = int(color[1:], 16)
     properties.frame_color = int(color[1:], 16)
     properties.dither_pattern = 0 if kind in ("bank_cell", "top_cell", "sram", "pin") else 1
-    properties.width = 1
+    properties.width = 2 if kind in ("die", "bank") else 1
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
 view.max_hier()

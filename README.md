@@ -7,7 +7,7 @@ registers hold the mode, counts and error flags. It is built for ASAP7 at 800 MH
 partition `sau_bank`, placed four times, under the top level `merrick_sau`. The base revision adds binary64
 values; the final revision (packed dual binary32) shares its outline, pins and macro placement.
 
-![Routed top of the final revision: west column of top logic, four banks stacked on the east side, M2 to M7](runs/layout-top-routed-final.png)
+![Floorplan of the final revision's routed top: the west column of top logic (green) and four banks stacked on the east side, each with its two SRAMs (orange)](runs/layout-top-final.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the reviews of the
 plan and of the final revision in `doc/design_review.rst` and the notes for chip integration in
