@@ -1,5 +1,6 @@
 # Hand-off views read back: GDS and Liberty port figures
 # Usage: python3 handoff_readback.py gds GDS LEF
+#        python3 handoff_readback.py supplies LIB
 #        python3 handoff_readback.py ports SS_LIB FF_LIB FLAT_SS FLAT_FF
 
 import re
@@ -110,6 +111,46 @@ def liberty_pins(path):
     return pins
 
 
+def check_supplies(path):
+    """Print the library's supplies and count the signal pins that do not name both of them."""
+    voltages = {}
+    pg_pins = {}
+    signals = {}
+    stack = []
+    with open(path) as lib:
+        for line in lib:
+            line = line.strip()
+            opened = re.match(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+            if opened:
+                stack.append(opened.groups())
+                if opened.group(1) == "pin":
+                    signals[opened.group(2)] = {}
+                elif opened.group(1) == "pg_pin":
+                    pg_pins[opened.group(2)] = {}
+                continue
+            if line.startswith("}"):
+                if stack:
+                    stack.pop()
+                continue
+            voltage = re.match(r"voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)", line)
+            if voltage:
+                voltages[voltage.group(1)] = voltage.group(2)
+            attribute = re.match(r'(\w+)\s*:\s*"?(\w+)"?\s*;', line)
+            if attribute and stack and stack[-1][0] in ("pin", "pg_pin"):
+                group = signals if stack[-1][0] == "pin" else pg_pins
+                group[stack[-1][1]][attribute.group(1)] = attribute.group(2)
+
+    # Check each signal pin's supplies against the pg_pin types
+    types = {name: attributes.get("pg_type", "none") for name, attributes in pg_pins.items()}
+    bare = [name for name, attributes in signals.items()
+            if types.get(attributes.get("related_power_pin")) != "primary_power"
+            or types.get(attributes.get("related_ground_pin")) != "primary_ground"]
+    print("SUPPLIES voltage_map " + (", ".join(f"{name} {value}" for name, value in voltages.items()) or "none")
+          + "; pg_pin " + (", ".join(f"{name} {kind}" for name, kind in types.items()) or "none"))
+    print(f"SUPPLIES {len(signals)} signal pins, {len(bare)} without related supply pins"
+          + (f" ({', '.join(bare[:5])}{', ...' if len(bare) > 5 else ''})" if bare else ""))
+
+
 def at_load(values, index, load):
     if len(values) == 1:
         return values[0]
@@ -170,5 +211,7 @@ def compare_ports(ss_lib, ff_lib, flat_ss, flat_ff):
 
 if sys.argv[1] == "gds":
     read_gds(sys.argv[2], sys.argv[3])
+elif sys.argv[1] == "supplies":
+    check_supplies(sys.argv[2])
 else:
     compare_ports(*sys.argv[2:6])

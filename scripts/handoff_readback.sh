@@ -28,13 +28,18 @@ done
 mkdir -p "$work"
 export READBACK_REV=$rev READBACK_VIEWS=$views READBACK_PORTS=$ports
 
-# Read the LEF and each corner's Liberty into OpenROAD
+# Read the LEF and each corner's Liberty into OpenROAD, and check the supplies of its pins
 for corner in SS TT FF; do
   echo "pins: LEF and $corner Liberty"
   READBACK_STEP=pins READBACK_CORNER=$corner timeout 600 openroad -exit -no_init scripts/handoff_readback.tcl \
     > "$work/pins_$corner.log" 2>&1 || fail "pins $corner: openroad exited with $?"
   grep -E '^(PINS|MISMATCH|ERROR)' "$work/pins_$corner.log"
   grep -q "^PINS $corner 0 mismatches" "$work/pins_$corner.log" || fail "pins $corner: LEF and Liberty differ"
+  timeout 300 "$python" scripts/handoff_readback.py supplies ${name}_$corner.lib > "$work/supplies_$corner.log" 2>&1 \
+    || fail "supplies $corner: script exited with $?"
+  cat "$work/supplies_$corner.log"
+  grep -q '^SUPPLIES .* 0 without related supply pins' "$work/supplies_$corner.log" \
+    || fail "supplies $corner: signal pins without related supply pins"
 done
 
 # Link the netlist

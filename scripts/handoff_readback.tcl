@@ -45,9 +45,16 @@ if {$step eq "pins"} {
     puts "ERROR no macro merrick_sau in $name.lef"
     exit 1
   }
+
+  # Read the LEF pins, the supplies by their use
   set lef_pins {}
   foreach term [$macro getMTerms] {
-    dict set lef_pins [$term getName] [string tolower [$term getIoType]]
+    set type [$term getSigType]
+    if {$type in {POWER GROUND}} {
+      dict set lef_pins [$term getName] [string tolower $type]
+    } else {
+      dict set lef_pins [$term getName] [string tolower [$term getIoType]]
+    }
   }
   set lib_pins {}
   foreach pin [get_lib_pins merrick_sau_${rev}_$corner/merrick_sau/*] {
@@ -55,6 +62,16 @@ if {$step eq "pins"} {
       dict set lib_pins [$pin name] [get_property $pin direction]
     }
   }
+
+  # Add the pg_pin groups, which get_lib_pins leaves out
+  set ports [[get_lib_cells merrick_sau_${rev}_$corner/merrick_sau] liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port is_pwr_gnd]} {
+      dict set lib_pins [$port name] [sta::liberty_port_direction $port]
+    }
+  }
+  $ports finish
   puts [format "PINS %s macro %.3f x %.3f um, %d LEF pins, %d Liberty pins" $corner \
     [expr {[$macro getWidth] / double($micron)}] [expr {[$macro getHeight] / double($micron)}] \
     [dict size $lef_pins] [dict size $lib_pins]]
