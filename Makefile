@@ -134,10 +134,12 @@ release:
 	exit $$status
 
 # Hand-off views of the routed revision: database, GDS, LEF, Liberty per corner, netlist, SPEF and
-# SDC per mode, each named by revision so that both sets can sit side by side
+# SDC per mode, each named by revision so that both sets can sit side by side. The Liberty views
+# get the kit's supply pins from scripts/liberty_supplies.py, and write_timing_model's own output
+# stays in raw/.
 HANDOFF = build/handoff/$(REV)
 HANDOFF_NAME = $(HANDOFF)/merrick_sau_$(REV)
-handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc
+handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc scripts/liberty_supplies.py
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/merrick_sau/6_final.odb $(HANDOFF_NAME).odb
 	cp $(BUILD)/sau_bank/6_final.odb $(HANDOFF)/sau_bank_$(REV).odb
@@ -152,12 +154,18 @@ handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc
 	  BANK_VIEWS=$(abspath $(BUILD))/sau_bank PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(HANDOFF)/views_$$view.log flow/handoff.tcl || exit 1; \
 	done
+	for corner in SS TT FF; do \
+	  rm -f $(HANDOFF_NAME)_$$corner.lib; \
+	  $(PYTHON) scripts/liberty_supplies.py --corner $$corner --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    $(HANDOFF)/raw/merrick_sau_$(REV)_$$corner.lib $(HANDOFF_NAME)_$$corner.lib || exit 1; \
+	done
 
-# layout picture of the top with the banks' contents
-picture: $(BUILD)/merrick_sau/3_2_place.odb $(BUILD)/sau_bank/3_2_place.odb
-	TOP_DB=$(BUILD)/merrick_sau/3_2_place.odb BANK_DB=$(BUILD)/sau_bank/3_2_place.odb SHAPES=$(BUILD)/layout-shapes.txt \
+# Floorplan picture of the routed top with the banks' contents. The README shows the final
+# revision's (make picture REV=final), copied to runs/layout-top-final.png.
+picture: $(BUILD)/merrick_sau/6_final.odb $(BUILD)/sau_bank/6_final.odb scripts/layout_shapes.tcl scripts/layout_png.py
+	TOP_DB=$(BUILD)/merrick_sau/6_final.odb BANK_DB=$(BUILD)/sau_bank/6_final.odb SHAPES=$(BUILD)/layout-shapes.txt \
 	  openroad -exit -no_init scripts/layout_shapes.tcl
-	klayout -zz -r scripts/layout_png.py -rd shapes=$(BUILD)/layout-shapes.txt -rd png=$(BUILD)/layout-top-placed.png -rd size=420
+	klayout -zz -r scripts/layout_png.py -rd shapes=$(BUILD)/layout-shapes.txt -rd png=$(BUILD)/layout-top-$(REV).png -rd size=360
 
 # Supply feed points of the top for sign-off's drop analysis, from the top's grid; copy the printed
 # lines into the [power] table of signoff/merrick_sau.toml when the grid changes
