@@ -144,16 +144,25 @@ The core reset alone does the following:
 The AXI reset alone does the following:
 
 - the AXI port accepts no transfer, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low;
-- ``CTRL`` returns to its reset value, which is a mode change to ACCUMULATE (see `Mode changes`_);
+- ``CTRL`` returns to its reset value at AXI edge 4, which is a mode change to ACCUMULATE (see
+  `Mode changes`_);
 - while the core's own synchronized copy of ``axi_rst_n`` is asserted, the core treats the mode as
   ACCUMULATE, so a ``CTRL`` value that has not yet seen an AXI edge is never acted on;
 - counts and error flags are kept, because they belong to the core.
 
 The ready outputs are cleared before the logic behind them takes the reset, so no port accepts a transfer
 while the logic behind it is in reset. An AXI write accepted at edges 1 to 4 of a core reset takes effect
-before the core reset does. A request presented in the first cycle
-after a reset ends is accepted as soon as its port opens: for the lanes and the stream port that is after
-the +0.0 fill, for AXI a few cycles after the release.
+before the core reset does.
+
+Under the AXI reset alone, a write or read can be accepted at AXI edges 1 to 3 and at none from edge 4 on,
+and a write takes effect at the edge at which it is accepted. A reserved-mode write accepted there sets
+``ERROR.BAD_MODE`` as usual and the AXI reset keeps the flag, while ``CTRL`` reads 0 after the release.
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall at AXI edge 4 whether or not the response has been taken, so you
+see the response of such a transfer only if ``s_axi_bready`` or ``s_axi_rready`` is high at an AXI edge up
+to and including edge 4.
+
+A request presented in the first cycle after a reset ends is accepted as soon as its port opens: for the
+lanes and the stream port that is after the +0.0 fill, for AXI a few cycles after the release.
 
 Modes
 -----
@@ -183,10 +192,14 @@ Modes
        With ``CTRL.CLEAR_ON_DRAIN`` set, every delivered word is written with +0.0 after it is read.
 
 A LOAD or DRAIN pass starts at beat 0 each time the mode is entered. Entering LOAD clears
-``STATUS.LOAD_DONE``, and entering DRAIN clears ``STATUS.DRAIN_DONE``. ``CTRL.CLEAR_ON_DRAIN`` is sampled when
-DRAIN is entered and holds for the whole pass, even if the pass is cut short. Writing the mode that is already
-set changes nothing, so you start a second pass by leaving the mode and entering it again. With the sink
-always ready, a full drain takes 256 cycles from the first beat to the last.
+``STATUS.LOAD_DONE``, and entering DRAIN clears ``STATUS.DRAIN_DONE``. Writing the mode that is already set
+changes nothing, so you start a second pass by leaving the mode and entering it again. With the sink always
+ready, a full drain takes 256 cycles from the first beat to the last.
+
+DRAIN is entered at the core edge at which ``STATUS.BUSY`` falls, and ``sp_out_valid`` first rises six core
+cycles later. The pass takes ``CTRL.CLEAR_ON_DRAIN`` as it stands after that edge: a ``CTRL`` write accepted
+at that edge or earlier is seen by the pass, and one accepted at any later edge is not. The value holds for
+the whole pass, even if the pass is cut short.
 
 Mode changes
 ~~~~~~~~~~~~
@@ -353,12 +366,16 @@ The error flags are set by these events:
    * - OVERFLOW
      - an addition gives infinity from two finite operands
    * - BAD_MODE
-     - a reserved-mode write to ``CTRL`` (see `Writes to CTRL`_)
+     - a reserved-mode write (see `Writes to CTRL`_)
    * - BAD_ADDRESS
-     - an access to an offset above 0x01C
+     - an access to an offset above 0x01F
 
 Writing 1 to a flag clears it. If the event that sets a flag happens in the same core cycle as the write
 that clears it, the flag stays set.
+
+BAD_MODE and BAD_ADDRESS are set, and a W1C clears its flags, at the next AXI edge after the one at which
+the access is accepted. A read of ``ERROR`` accepted at either of these two edges returns the old value,
+and a read accepted at any later AXI edge returns the new one.
 
 Writes to CTRL
 ~~~~~~~~~~~~~~
@@ -366,16 +383,17 @@ Writes to CTRL
 Byte lane 0 of a ``CTRL`` write carries MODE and CLEAR_ON_DRAIN, and byte lane 1 carries FORMAT0 and
 FORMAT1, which only the final revision writes.
 
-A write whose byte lane 0 holds MODE = 3 (``s_axi_wstrb[0]`` = 1 and ``s_axi_wdata[1:0]`` = 3) is a
-reserved-mode write. It changes no field of ``CTRL``, so MODE, CLEAR_ON_DRAIN, FORMAT0 and FORMAT1 keep
-their values whatever the rest of the write holds, and it sets ``ERROR.BAD_MODE``. A write with
-``s_axi_wstrb[0]`` = 0 is not a reserved-mode write, whatever ``s_axi_wdata[1:0]`` holds, and its byte lane
-1 is written as usual.
+A write to ``CTRL`` (offsets 0x004 to 0x007) whose byte lane 0 holds MODE = 3 (``s_axi_wstrb[0]`` = 1
+and ``s_axi_wdata[1:0]`` = 3) is a reserved-mode write. It changes no field of ``CTRL``, so MODE,
+CLEAR_ON_DRAIN, FORMAT0 and FORMAT1 keep their values whatever the rest of the write holds, and it sets
+``ERROR.BAD_MODE``. A write with ``s_axi_wstrb[0]`` = 0 is not a reserved-mode write, whatever
+``s_axi_wdata[1:0]`` holds, and its byte lane 1 is written as usual. No write to another offset is a
+reserved-mode write, so a W1C of 0x3 to ``ERROR`` clears INVALID and OVERFLOW and nothing else.
 
 A reserved-mode write is decoded at the AXI edge at which it is accepted, the edge at which any other
 ``CTRL`` write takes effect, and ``CTRL`` keeps every field at that edge. Every update therefore keeps its
 lane's format, and a DRAIN pass that has not started yet takes the ``CLEAR_ON_DRAIN`` value that ``CTRL``
-held before the write. ``BAD_MODE`` is set like the other flags in the table above, and a W1C of
+held before the write. ``BAD_MODE`` is set with the timing given under `Registers`_, and a W1C of
 ``BAD_MODE`` accepted after the reserved-mode write clears it. The write leaves nothing behind but the
 flag, so the next ``CTRL`` write is taken as usual, however soon it follows. Both resets treat a
 reserved-mode write like any other write (see `Clocks and resets`_).
@@ -387,7 +405,7 @@ AXI4-Lite rules
   ``s_axi_wready`` are equal), and holds one write and one read outstanding at most.
 - Only the byte lanes whose ``s_axi_wstrb`` bit is 1 are written, for W1C too.
 - Writes to read-only registers are ignored with an OKAY response.
-- An access to an offset above 0x01C gets SLVERR (``2'b10``), reads return 0, and writes change nothing
+- An access to an offset above 0x01F gets SLVERR (``2'b10``), reads return 0, and writes change nothing
   but ERROR.BAD_ADDRESS.
 - A read and a write in the same cycle are independent. A read of a register that is written in the same
   cycle returns the old value.
@@ -432,7 +450,10 @@ added to the same half of the word's sum. The format is taken at the handshake, 
 ``CTRL.FORMATn`` does not change an update that was already accepted. An update accepted at the core edge
 at which the AXI write to ``CTRL`` is accepted still takes the old value, and an update accepted at any
 later edge takes the new one. Both bits are 0 after either reset, because either reset returns ``CTRL``
-to its reset value. Each half follows the table above with binary32 in place of binary64:
+to its reset value. In ACCUMULATE the lanes stay open under the AXI reset alone, and the same edge rule
+applies at the AXI edge at which that reset returns ``CTRL`` to its reset value: an update accepted at
+that edge or earlier takes the old value, and one accepted at any later edge takes 0. Each half follows
+the table above with binary32 in place of binary64:
 
 .. list-table::
    :header-rows: 1
