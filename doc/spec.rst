@@ -360,10 +360,11 @@ scan flops have no asynchronous reset. Datapath registers that need no reset get
 No port may accept a transfer while the logic behind it is in reset, and each ready output comes
 straight from a register. Each ready register is therefore reset by its domain's synchronized reset, and
 the logic behind the port takes a copy of that reset one register later. Ready is then low in each cycle
-in which that logic is in reset, on assertion and on release. A transfer taken in the last cycle before
-ready falls is lost with the rest of the work in flight. The AXI slave accepts nothing while either
-domain's synchronized reset is asserted. What each reset alone does at the ports is given on the
-interface page.
+in which that logic is in reset, on assertion and on release. On the lanes and the stream port, a transfer
+taken in the last cycle before ready falls is lost with the rest of the work in flight. An AXI write taken
+before its ready falls still takes effect, because the registers behind the AXI slave take either reset
+later than its ready does. The AXI slave accepts nothing while either domain's synchronized reset is
+asserted. What each reset alone does at the ports is given on the interface page.
 
 Clock gating
 ~~~~~~~~~~~~
