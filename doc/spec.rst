@@ -642,6 +642,27 @@ page, independently of the RTL, and compares the drained beats with the referenc
                        while the format bits change. The base revision runs it all in binary64.
    ==================  ========================================================================
 
+The ECO 1 top-level bench adds the run ``+test=reserved``, which is run in both revisions and checks the
+rules of the interface page (Writes to CTRL, Registers and Clocks and resets) on these cases:
+
+- A ``CTRL`` write with MODE = 3 under each of the 16 values of ``s_axi_wstrb``, from ``CTRL`` values with
+  CLEAR_ON_DRAIN, FORMAT0 and FORMAT1 set and clear, with ``CTRL`` and ``ERROR`` read back after each.
+- Each lane valid in every cycle across a reserved-mode write that carries the other value of its format
+  bit, with the format of each update read from its drained sum.
+- A reserved-mode write with the other CLEAR_ON_DRAIN value while BUSY is high after a write of DRAIN with
+  and without clear, accepted at the AXI edge just before, at (where BUSY falls on an AXI edge) and just
+  after the edge at which BUSY falls. The same with a write of DRAIN that carries the other value, which
+  the pass must see only up to that edge.
+- A W1C of BAD_MODE at the next write slot, and reads of ``ERROR`` accepted at the reserved-mode write's
+  edge and at each of the three AXI edges after it.
+- A reserved-mode write presented so that it meets each of edges 1 to 5 of each reset alone, with the B
+  response, ``CTRL`` and ``ERROR`` checked after the release. In the final revision lane 0 runs with
+  FORMAT0 set through the AXI reset, and the drained sums give the edge at which FORMAT0 returns to 0.
+- A write of 0x3 with ``s_axi_wstrb[0]`` set to every offset from 0x000 to 0x020 other than ``CTRL``, none
+  of which sets BAD_MODE (the write to ``ERROR`` clears INVALID and OVERFLOW only), and reads of offsets
+  0x01D to 0x020, of which only 0x020 gets SLVERR and sets BAD_ADDRESS.
+- A read of ``ID``.
+
 The bank's unit bench (``tb/unit/sau_bank_tb.sv``) asserts the nine-cycle latency without contention,
 that no landing slot is written while full, and that every update reaches I with the format bit of its own
 lane at acceptance. The adder's unit bench (``tb/unit/sau_fpadd_tb.sv``) runs the directed binary32 cases
