@@ -241,3 +241,92 @@ bit 28 of both adder operands stops the low half's carry whatever bit 27 holds.
      - low
      - The figure is quoted for six entries.
      - ``test=workload``
+
+ECO 1 review
+------------
+
+ECO 1 was reviewed by a reviewer who had no part in the change and who was given only the change and two
+documents, the interface page and the specification. The reviewer worked cases through both documents
+edge by edge and reported each place where they disagree or give no rule. Each fix states the rule that
+the RTL of release 1.0 or of ECO 1 follows. Where the wording that the reviewer proposed differs from the
+RTL (E1-1, E1-2, E1-5 and E1-6), the documents give what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1, a reserved-mode write during the AXI reset
+     - A write of MODE = 3 is accepted at an early AXI edge of the AXI reset alone. The interface page had
+       it set BAD_MODE, which the AXI reset keeps, while the specification had a transfer taken before
+       ready falls lost, which leaves the flag at 0. Its B response was not given either.
+     - medium
+     - The interface page states that the AXI reset alone accepts a write or read at AXI edges 1 to 3,
+       that a write takes effect at its edge and its BAD_MODE is kept while ``CTRL`` returns to its reset
+       value at AXI edge 4, and that ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at AXI edge 4. The
+       specification limits the lost transfer to the lanes and the stream port. The proposed edges 1 to 4
+       are 1 to 3 in the RTL.
+     - ``+test=reserved`` in both revisions (a reserved-mode write at each of edges 1 to 5 of each reset)
+   * - E1-2, the first read that sees BAD_MODE
+     - A reserved-mode write is accepted at AXI edge e, and ``ERROR`` is read at e or at the next AXI edge.
+       No flag had a set latency, so either read could return the flag set.
+     - low
+     - The interface page states that BAD_MODE, BAD_ADDRESS and a W1C change ``ERROR`` at the next AXI
+       edge after the one that accepts the access, and that a read accepted at either edge returns the old
+       value. The proposed rule set the flag at the write's own edge, which the RTL does not do, because
+       the request reaches the core's flag register one AXI cycle later.
+     - ``+test=reserved`` (reads of ``ERROR`` at the write's edge and the three AXI edges after it, and a
+       W1C at the next write slot)
+   * - E1-3, the reserved-mode write was not limited to ``CTRL``
+     - A W1C of 0x00000003 to ``ERROR`` with strobe 0001 matches the definition as written and would set
+       BAD_MODE.
+     - low
+     - The definition names ``CTRL`` (offsets 0x004 to 0x007), and a write to any other offset is not a
+       reserved-mode write. The RTL decodes it for ``CTRL`` only.
+     - ``+test=reserved`` (a write of 0x3 to every other offset up to 0x020)
+   * - E1-4, ECO 1 has no check at the ports
+     - No run writes MODE = 3 and reads ``CTRL`` back, checks the formats of updates around the write or
+       the CLEAR_ON_DRAIN of a pending DRAIN, races BAD_MODE against a W1C, or reads ``ID``. The reference
+       model's self-test has one hand-computed log.
+     - medium
+     - The specification lists the cases of the ECO 1 bench run ``+test=reserved``, run in both
+       revisions.
+     - ``+test=reserved``, base and final (not yet run)
+   * - E1-5, the edge at which a release 1.0 part takes CLEAR_ON_DRAIN
+     - While BUSY is high after a write of DRAIN without clear, a release 1.0 part accepts a reserved-mode
+       write with CLEAR_ON_DRAIN set at the edge at which BUSY falls. "Sampled when DRAIN is entered" gave
+       no edge, so whether the pass clears was open.
+     - low
+     - The interface page states that DRAIN is entered at the core edge at which BUSY falls, that
+       ``sp_out_valid`` first rises six core cycles later, and that a ``CTRL`` write accepted at that edge
+       or earlier is seen by the pass. The proposed rule excluded the write at that edge, but the RTL takes
+       the value one core edge later, so the pass in the failing case clears.
+     - ``+test=reserved`` checks the same edge on ECO 1 parts (a DRAIN write with the other CLEAR_ON_DRAIN
+       value around the edge). None for the release 1.0 write itself, because the release 1.0 testbench is
+       frozen and the reference model takes CLEAR_ON_DRAIN from the write that enters DRAIN.
+   * - E1-6, the edge at which the AXI reset clears the format bits (release 1.0)
+     - Final revision, ACCUMULATE with FORMAT0 set and lane 0 valid in every cycle, then ``axi_rst_n``
+       low. Both bits are 0 after the reset, but no edge told which update is the first binary64 one.
+     - low
+     - The interface page applies the format edge rule at AXI edge 4, where the AXI reset returns
+       ``CTRL`` to its reset value. An update accepted at that core edge or earlier takes the old format,
+       and a later one takes 0. The proposed edge 5 is edge 4 in the RTL.
+     - ``+test=reserved``, final revision (lane 0 with FORMAT0 set through the AXI reset)
+   * - E1-7, the unmapped range (release 1.0)
+     - The interface page had offsets 0x01D to 0x01F reach ``DRAIN_COUNT``, and an access above 0x01C get
+       SLVERR and set BAD_ADDRESS.
+     - low
+     - Both rules now say above 0x01F, which is what the RTL decodes (address bits 11:5 zero).
+     - ``+test=reserved`` (reads of offsets 0x01D to 0x020)
+
+The other cases worked showed no fault. They were a MODE = 3 write without byte lane 0, which writes byte
+lane 1 as usual and sets no flag, a reserved-mode write with CLEAR_ON_DRAIN and both format bits under
+either value of ``s_axi_wstrb[1]``, an update accepted at the edge of a reserved-mode write at both ECO
+levels, a good write after a reserved-mode write, either reset between the two and a reserved-mode write
+in the first cycle after either release, a reserved-mode write while a mode change is pending or before a
+DRAIN pass with clear starts, a W1C of BAD_MODE before and after a reserved-mode write, and the four ``ID``
+values (0x53410106, 0x53410206, 0x53411106 and 0x53411206 with six buffer entries).
