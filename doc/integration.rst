@@ -69,8 +69,8 @@ the base's routed database. They differ only inside the banks and in two registe
      - Base
      - Final
    * - ``ID[15:8]``
-     - 0x01
-     - 0x02
+     - 0x01 at release 1.0, 0x11 after ECO 1
+     - 0x02 at release 1.0, 0x12 after ECO 1
    * - ``CTRL.FORMAT0``, ``CTRL.FORMAT1``
      - Read as zero, writes ignored
      - Select packed dual binary32 for lane 0 and lane 1
