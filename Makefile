@@ -7,6 +7,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff-runs
 PYTHON ?= python3
 export TMPDIR := /tmp
 
+.PHONY: handoff-eco eco-flow signoff-eco eco-bench eco-mutants eco-four-state
 .PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed release signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
 
 help:
@@ -126,39 +127,49 @@ signoff:
 	scripts/run_steps.sh revisions-match revisions-match-bad revisions-match-eco || status=1; \
 	exit $$status
 
-# Release: sign-off of both revisions as release runs, then the hand-off views of both
+# Release: sign-off of both revisions and their ECOs as release runs, then the hand-off views of
+# both ECO'd revisions
 release:
 	status=0; \
 	$(MAKE) --no-print-directory signoff RELEASE=1 || status=1; \
-	for rev in base final; do $(MAKE) --no-print-directory handoff REV=$$rev || status=1; done; \
+	for rev in base final; do $(MAKE) --no-print-directory handoff-eco REV=$$rev || status=1; done; \
 	exit $$status
 
 # Hand-off views of the routed revision: database, GDS, LEF, Liberty per corner, netlist, SPEF and
 # SDC per mode, each named by revision so that both sets can sit side by side. The Liberty views
 # get the kit's supply pins from scripts/liberty_supplies.py, and write_timing_model's own output
 # stays in raw/.
-HANDOFF = build/handoff/$(REV)
-HANDOFF_NAME = $(HANDOFF)/merrick_sau_$(REV)
-handoff: signoff-flow flow/handoff.tcl constraints/merrick_sau.view.sdc scripts/liberty_supplies.py
+# HANDOFF_REV, HANDOFF_BUILD and HANDOFF_FLOW name an ECO's revision, build folder and flow
+# (make handoff-eco).
+HANDOFF_REV ?= $(REV)
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_FLOW ?= signoff-flow
+HANDOFF = build/handoff/$(HANDOFF_REV)
+HANDOFF_NAME = $(HANDOFF)/merrick_sau_$(HANDOFF_REV)
+handoff: $(HANDOFF_FLOW) flow/handoff.tcl constraints/merrick_sau.view.sdc scripts/liberty_supplies.py
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/merrick_sau/6_final.odb $(HANDOFF_NAME).odb
-	cp $(BUILD)/sau_bank/6_final.odb $(HANDOFF)/sau_bank_$(REV).odb
-	cp $(BUILD)/merrick_sau/6_final.gds $(HANDOFF_NAME).gds
-	cat $(BUILD)/merrick_sau/6_final.v $(BUILD)/sau_bank/6_final.v > $(HANDOFF_NAME).v
-	cp $(BUILD)/merrick_sau/6_final.spef $(HANDOFF_NAME).spef
-	cp $(BUILD)/sau_bank/6_final.spef $(HANDOFF)/sau_bank_$(REV).spef
+	cp $(HANDOFF_BUILD)/merrick_sau/6_final.odb $(HANDOFF_NAME).odb
+	cp $(HANDOFF_BUILD)/sau_bank/6_final.odb $(HANDOFF)/sau_bank_$(HANDOFF_REV).odb
+	cp $(HANDOFF_BUILD)/merrick_sau/6_final.gds $(HANDOFF_NAME).gds
+	cat $(HANDOFF_BUILD)/merrick_sau/6_final.v $(HANDOFF_BUILD)/sau_bank/6_final.v > $(HANDOFF_NAME).v
+	cp $(HANDOFF_BUILD)/merrick_sau/6_final.spef $(HANDOFF_NAME).spef
+	cp $(HANDOFF_BUILD)/sau_bank/6_final.spef $(HANDOFF)/sau_bank_$(HANDOFF_REV).spef
 	cp constraints/merrick_sau.func.sdc $(HANDOFF_NAME)_func.sdc
 	cp constraints/merrick_sau.shift.sdc $(HANDOFF_NAME)_shift.sdc
 	for view in abstract slow typical fast; do \
-	  TOP_DIR=$(abspath $(BUILD))/merrick_sau HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=$$view REV=$(REV) \
-	  BANK_VIEWS=$(abspath $(BUILD))/sau_bank PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  TOP_DIR=$(abspath $(HANDOFF_BUILD))/merrick_sau HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=$$view REV=$(HANDOFF_REV) \
+	  BANK_VIEWS=$(abspath $(HANDOFF_BUILD))/sau_bank PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(HANDOFF)/views_$$view.log flow/handoff.tcl || exit 1; \
 	done
 	for corner in SS TT FF; do \
 	  rm -f $(HANDOFF_NAME)_$$corner.lib; \
 	  $(PYTHON) scripts/liberty_supplies.py --corner $$corner --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	    $(HANDOFF)/raw/merrick_sau_$(REV)_$$corner.lib $(HANDOFF_NAME)_$$corner.lib || exit 1; \
+	    $(HANDOFF)/raw/merrick_sau_$(HANDOFF_REV)_$$corner.lib $(HANDOFF_NAME)_$$corner.lib || exit 1; \
 	done
+
+# Hand-off views of the revision's ECO 1
+handoff-eco:
+	$(MAKE) --no-print-directory handoff REV=$(REV) HANDOFF_REV=$(ECO_REV) HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_FLOW=eco-flow
 
 # Floorplan picture of the routed top with the banks' contents. The README shows the final
 # revision's (make picture REV=final), copied to runs/layout-top-final.png.

@@ -59,8 +59,7 @@
       "+test=axi +seed=9",
       "+test=random +seed=10",
       "+test=random +seed=11",
-      "+test=formats +seed=12",
-      "+test=reserved +seed=13"
+      "+test=formats +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,7 +12,7 @@ ECO_DIR = $(abspath $(ECO_BUILD))/merrick_sau
 ECO_START = $(abspath $(BUILD))/merrick_sau
 ECO_PATCHES = $(sort $(wildcard eco/eco1-*.patch))
 # Thread count of every ECO session; both revisions run side by side
-ECO_CORES ?= 4
+ECO_CORES ?= 6
 ECO_SETTINGS = REV=$(REV) DONT_USE=$(TOP_DONT_USE) PATCHES=$(ECO_PATCHES)
 ECO_OPENROAD = ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) TOP_DIR=$(ECO_DIR) PLATFORM_DIR=$(TOP_PLATFORM) \
   BANK_VIEWS=$(TOP_BANK_VIEWS) openroad -exit -no_init -threads $(ECO_CORES)
@@ -74,7 +74,11 @@ $(ECO_DIR)/1_synth.odb: $(ECO_DIR)/stamps/synth.sha256
 	cp $(ECO_RESULTS)/1_synth.odb $@
 
 # Compare the 1.0 and the patched netlist between registers
-$(ECO_DIR)/stamps/diff.sha256: $(ECO_DIR)/1_synth.odb $(ECO_START)/1_synth.odb eco/eco1_cut.tcl eco/eco1_diff.tcl eco-content
+# The databases are followed through the netlists that they were read from, since a database
+# written twice from one netlist differs in its bytes.
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.odb
+
+$(ECO_DIR)/stamps/diff.sha256: $(ECO_DIR)/1_synth.v $(ECO_START)/1_synth.v eco/eco1_cut.tcl eco/eco1_diff.tcl eco-content
 	$(eco_stamp)
 
 $(ECO_DIR)/eco1_diff.rpt: $(ECO_DIR)/stamps/diff.sha256
@@ -100,9 +104,10 @@ $(ECO_DIR)/$(3): $(ECO_DIR)/stamps/$(1).sha256
 	$(ECO_OPENROAD) -log $(ECO_DIR)/$(1).log eco/$(1).tcl
 endef
 
-$(eval $(call eco_stage,eco1_logic,$(ECO_DIR)/eco1_diff.rpt $(ECO_DIR)/1_synth.odb,eco1_1_logic.odb))
+$(eval $(call eco_stage,eco1_logic,$(ECO_DIR)/eco1_diff.rpt $(ECO_DIR)/1_synth.v,eco1_1_logic.odb))
 $(eval $(call eco_stage,eco1_shift,$(ECO_DIR)/eco1_1_logic.odb,eco1_2_shift.odb))
-$(eval $(call eco_stage,eco1_route,$(ECO_DIR)/eco1_2_shift.odb,5_5_eco.odb))
+$(eval $(call eco_stage,eco1_route,$(ECO_DIR)/eco1_2_shift.odb,eco1_3_route.odb))
+$(eval $(call eco_stage,eco1_fill,$(ECO_DIR)/eco1_3_route.odb,5_5_eco.odb))
 
 # Extract, report and write the final views with the 1.0 final stage
 $(ECO_DIR)/stamps/6_final.sha256: $(TOP_FLOW)/6_final.tcl $(ECO_DIR)/5_5_eco.odb $(ECO_TIMED) \
@@ -111,6 +116,7 @@ $(ECO_DIR)/stamps/6_final.sha256: $(TOP_FLOW)/6_final.tcl $(ECO_DIR)/5_5_eco.odb
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/6_final.sha256
 	@echo "eco: 6_final"
+	mkdir -p $(ECO_DIR)/reports
 	$(ECO_OPENROAD) -log $(ECO_DIR)/6_final.log $(TOP_FLOW)/6_final.tcl
 
 $(ECO_DIR)/6_final_%.rpt: $(ECO_DIR)/6_final.odb $(TOP_FLOW)/6_report.tcl
