@@ -270,7 +270,7 @@ RTL (E1-1, E1-2, E1-5 and E1-6), the documents give what the RTL does.
        value at AXI edge 4, and that ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at AXI edge 4. The
        specification limits the lost transfer to the lanes and the stream port. The proposed edges 1 to 4
        are 1 to 3 in the RTL.
-     - ``+test=reserved`` in both revisions (a reserved-mode write at each of edges 1 to 5 of each reset)
+     - ``test=axi`` in both revisions (a reserved-mode write at each of edges 1 to 5 of each reset)
    * - E1-2, the first read that sees BAD_MODE
      - A reserved-mode write is accepted at AXI edge e, and ``ERROR`` is read at e or at the next AXI edge.
        No flag had a set latency, so either read could return the flag set.
@@ -279,7 +279,7 @@ RTL (E1-1, E1-2, E1-5 and E1-6), the documents give what the RTL does.
        edge after the one that accepts the access, and that a read accepted at either edge returns the old
        value. The proposed rule set the flag at the write's own edge, which the RTL does not do, because
        the request reaches the core's flag register one AXI cycle later.
-     - ``+test=reserved`` (reads of ``ERROR`` at the write's edge and the three AXI edges after it, and a
+     - ``test=axi`` (reads of ``ERROR`` at the write's edge and the three AXI edges after it, and a
        W1C at the next write slot)
    * - E1-3, the reserved-mode write was not limited to ``CTRL``
      - A W1C of 0x00000003 to ``ERROR`` with strobe 0001 matches the definition as written and would set
@@ -287,15 +287,15 @@ RTL (E1-1, E1-2, E1-5 and E1-6), the documents give what the RTL does.
      - low
      - The definition names ``CTRL`` (offsets 0x004 to 0x007), and a write to any other offset is not a
        reserved-mode write. The RTL decodes it for ``CTRL`` only.
-     - ``+test=reserved`` (a write of 0x3 to every other offset up to 0x020)
+     - ``test=axi`` (a write of 0x3 to every other offset up to 0x020)
    * - E1-4, ECO 1 has no check at the ports
      - No run writes MODE = 3 and reads ``CTRL`` back, checks the formats of updates around the write or
        the CLEAR_ON_DRAIN of a pending DRAIN, races BAD_MODE against a W1C, or reads ``ID``. The reference
        model's self-test has one hand-computed log.
      - medium
-     - The specification lists the cases of the ECO 1 bench run ``+test=reserved``, run in both
-       revisions.
-     - ``+test=reserved``, base and final (not yet run)
+     - The specification lists the reserved-mode cases that the ECO 1 bench runs at the end of
+       ``test=axi`` in both revisions.
+     - ``test=axi`` of the ECO 1 bench, base and final (runs/2026-12-20-eco1.rst)
    * - E1-5, the edge at which a release 1.0 part takes CLEAR_ON_DRAIN
      - While BUSY is high after a write of DRAIN without clear, a release 1.0 part accepts a reserved-mode
        write with CLEAR_ON_DRAIN set at the edge at which BUSY falls. "Sampled when DRAIN is entered" gave
@@ -305,7 +305,7 @@ RTL (E1-1, E1-2, E1-5 and E1-6), the documents give what the RTL does.
        ``sp_out_valid`` first rises six core cycles later, and that a ``CTRL`` write accepted at that edge
        or earlier is seen by the pass. The proposed rule excluded the write at that edge, but the RTL takes
        the value one core edge later, so the pass in the failing case clears.
-     - ``+test=reserved`` checks the same edge on ECO 1 parts (a DRAIN write with the other CLEAR_ON_DRAIN
+     - ``test=axi`` checks the same edge on ECO 1 parts (a DRAIN write with the other CLEAR_ON_DRAIN
        value around the edge). None for the release 1.0 write itself, because the release 1.0 testbench is
        frozen and the reference model takes CLEAR_ON_DRAIN from the write that enters DRAIN.
    * - E1-6, the edge at which the AXI reset clears the format bits (release 1.0)
@@ -315,13 +315,13 @@ RTL (E1-1, E1-2, E1-5 and E1-6), the documents give what the RTL does.
      - The interface page applies the format edge rule at AXI edge 4, where the AXI reset returns
        ``CTRL`` to its reset value. An update accepted at that core edge or earlier takes the old format,
        and a later one takes 0. The proposed edge 5 is edge 4 in the RTL.
-     - ``+test=reserved``, final revision (lane 0 with FORMAT0 set through the AXI reset)
+     - ``test=axi``, final revision (lane 0 with FORMAT0 set through the AXI reset)
    * - E1-7, the unmapped range (release 1.0)
      - The interface page had offsets 0x01D to 0x01F reach ``DRAIN_COUNT``, and an access above 0x01C get
        SLVERR and set BAD_ADDRESS.
      - low
      - Both rules now say above 0x01F, which is what the RTL decodes (address bits 11:5 zero).
-     - ``+test=reserved`` (reads of offsets 0x01D to 0x020)
+     - ``test=axi`` (reads of offsets 0x01D to 0x020)
 
 The other cases worked showed no fault. They were a MODE = 3 write without byte lane 0, which writes byte
 lane 1 as usual and sets no flag, a reserved-mode write with CLEAR_ON_DRAIN and both format bits under

@@ -10,10 +10,12 @@ the specification.
 Hand-off views
 --------------
 
-``make handoff REV=base`` writes the views of the base revision to ``build/handoff/base/``, and
-``REV=final`` writes those of the final revision to ``build/handoff/final/``. Both are built from the
-routed database of that revision, and every file name carries the revision (``base`` or ``final``, shown
-as ``REV`` below), so that both sets can sit side by side. The cell is ``merrick_sau`` in both.
+``make handoff-eco REV=base`` writes the views of the base revision with ECO 1 to
+``build/handoff/base_eco1/``, and ``REV=final`` those of the final revision with ECO 1 to
+``build/handoff/final_eco1/``. Both are built from the routed database that ECO 1 made from the
+revision's release 1.0 top, and every file name carries the revision (``base_eco1`` or ``final_eco1``,
+shown as ``REV`` below), so that both sets can sit side by side. ``make handoff REV=base`` and
+``REV=final`` still write the release 1.0 views. The cell is ``merrick_sau`` in every set.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,10 @@ as ``REV`` below), so that both sets can sit side by side. The cell is ``merrick
      - One per corner, written from the routed design with one corner loaded at a time, for static
        timing at the chip (OpenSTA or any Liberty reader). Every arc is against ``clk``, and the AXI
        pins are timed as "Timing at the pins" describes. Arcs that pass through the SRAMs rest on the
-       macro's typical view and are estimates. ``VDD`` and ``VSS`` appear as plain input pins without
-       ``pg_pin`` groups, as ``write_timing_model`` writes them; declare them as supplies in your tool.
+       macro's typical view and are estimates. ``VDD`` and ``VSS`` are ``pg_pin`` groups with a
+       ``voltage_map`` of the corner's supply, and every signal pin names them as its related power and
+       ground pins. ``scripts/liberty_supplies.py`` adds them to what ``write_timing_model`` writes, which
+       stays in ``raw/``.
    * - Netlist
      - ``merrick_sau_REV.v``
      - The top followed by the ``sau_bank`` netlist, scan inserted.
@@ -84,6 +88,42 @@ and -0.0 only for (-0.0) + (-0.0); overflow to infinity with OVERFLOW; the canon
 every NaN result, with INVALID only for infinity minus infinity; and no carry, rounding or flag passing
 between the halves. These rules await the customer's approval. Until then, use the final revision's
 packed format only where these rules are acceptable; its binary64 arithmetic is that of the base.
+
+ECO 1
+-----
+
+ECO 1 changes the register file of both revisions after release 1.0: a ``CTRL`` write with MODE = 3 in
+byte lane 0 no longer writes CLEAR_ON_DRAIN and the format bits, and ``ID[15:8]`` reads 0x11 (base) or
+0x12 (final). The interface page gives the rule. The change was made on each revision's routed 1.0 top,
+so outline, pins, pin order, bank and SRAM places, power grid, scan chains and clock tree are those of
+release 1.0, and no 1.0 cell moved. The banks are the 1.0 banks, unchanged. Each ECO'd top adds a few
+dozen cells next to the AXI register logic, and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - What changed in ECO 1
+     - Replaces
+   * - ``merrick_sau_REV.odb``, ``.gds``, ``.v``, ``.spef``
+     - The top's logic, placement of the new cells, and the wires of the changed nets
+     - The release 1.0 files of that revision
+   * - ``merrick_sau_REV.lef``
+     - Nothing: outline, pins and obstructions as in release 1.0
+     - The release 1.0 LEF (equal in content)
+   * - ``merrick_sau_REV_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Rewritten from the ECO'd top, now with ``pg_pin`` groups
+     - The release 1.0 Liberty of that revision
+   * - ``sau_bank_REV.odb``, ``.spef``
+     - Nothing: copies of the release 1.0 bank of that revision
+     - Nothing to replace
+   * - ``merrick_sau_REV_func.sdc``, ``_shift.sdc``
+     - Nothing
+     - Nothing to replace
+
+Software tells an ECO 1 part from a release 1.0 part by ``ID[15:12]``. A chip floorplanned with a
+release 1.0 view takes the ECO 1 views without change to its floorplan or pin connections.
 
 Clocks and phase
 ----------------

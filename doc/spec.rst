@@ -642,8 +642,9 @@ page, independently of the RTL, and compares the drained beats with the referenc
                        while the format bits change. The base revision runs it all in binary64.
    ==================  ========================================================================
 
-The ECO 1 top-level bench adds the run ``+test=reserved``, which is run in both revisions and checks the
-rules of the interface page (Writes to CTRL, Registers and Clocks and resets) on these cases:
+In the ECO 1 top-level bench, ``test=axi`` ends with the reserved-mode cases below, in both revisions, so the
+bench keeps the twelve runs of release 1.0 (``+test=reserved`` runs the cases alone). They check the rules
+of the interface page (Writes to CTRL, Registers and Clocks and resets):
 
 - A ``CTRL`` write with MODE = 3 under each of the 16 values of ``s_axi_wstrb``, from ``CTRL`` values with
   CLEAR_ON_DRAIN, FORMAT0 and FORMAT1 set and clear, with ``CTRL`` and ``ERROR`` read back after each.
