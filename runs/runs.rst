@@ -157,3 +157,23 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - as the recorded runs
      - 2026-12-20-release.rst
+   * - ECO 1 of the base top, working run (all but frozen, bench count and levels passed)
+     - merrick_sau
+     - GDS, full sign-off
+     - +42.2
+     - 0
+     - +9.9 (FF, func and shift)
+     - 0 (incremental)
+     - 0 (router 0)
+     - 44 cells added, 6 removed
+     - 2026-12-20-eco1.rst
+   * - ECO 1 of the final top, working run (all but frozen, bench count and levels passed)
+     - merrick_sau
+     - GDS, full sign-off
+     - +35.0
+     - 0
+     - +9.9 (FF, func and shift)
+     - 0 (incremental)
+     - 0 (router 0)
+     - 43 cells added, 11 removed
+     - 2026-12-20-eco1.rst

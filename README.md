@@ -15,41 +15,44 @@ plan and of the final revision in `doc/design_review.rst` and the notes for chip
 
 ## Status
 
+**ECO 1** changes the register file of both revisions after release 1.0: a `CTRL` write with the reserved
+mode changes no field, and `ID[15:8]` reads 0x11 (base) and 0x12 (final). It is made on each revision's
+routed 1.0 top by scripted stages (`flow/eco1.mk`, `eco/`), with the RTL and testbench changes as patches
+in `eco/` applied to a copy under `build/`; `rtl/` and the 1.0 testbench are frozen, so `make signoff`
+rebuilds the 1.0 databases exactly. The ECO adds 44 cells to the base top and 43 to the final top, removes
+the 6 and 11 gates it replaces, moves no 1.0 cell and keeps the 1.0 banks (runs/2026-12-20-eco1.rst).
+Release 1.1 is not cut yet: the working runs of the ECO tops pass every sign-off check but the bench
+count and frozen table that were fixed after them, and the clean `make release` is the next run.
+
 **Release 1.0 is commit 440ab6b.** From a clean checkout of it, `make release` built both revisions to
 GDS at both levels from one set of floorplan scripts, with the same outline, pins, bank places and SRAM
 places, and `signoff --release` gave **SIGNOFF PASS** at every level: `sau_bank-base`, `merrick_sau-base`,
-`sau_bank-final` and `merrick_sau-final`. The project's own checks passed on the databases of both
-revisions, `make revisions-match` showed the same outline, bank and SRAM places in both, and the hand-off
-views of both revisions were written and read back (runs/2026-12-20-release.rst, 127 minutes). The
-figures below come from that run and equal those of the working runs in runs/2026-12-20-final-signoff.rst
-and runs/signoff.csv. Later commits change only documents and records.
+`sau_bank-final` and `merrick_sau-final` (runs/2026-12-20-release.rst, 127 minutes).
 
-**RTL freeze.** The RTL of the base revision is frozen. The final revision's packed path sits under
-`SAU_REV_FINAL`, and the base's synthesized netlist is unchanged by it (runs/2026-12-20-final-bank-placement.rst).
+| Target | Limit | Base 1.0 | Base ECO 1 | Final 1.0 | Final ECO 1 | Source |
+|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps; flat +21.8 ps | top +42.2 ps; flat +21.9 ps | bank +3.1 ps, top +35.1 ps; flat +19.6 ps | top +35.0 ps; flat +19.3 ps | sign-off; `make flat-timing` |
+| AXI clock, 80 ps uncertainty | 2.5 ns | within the top's figure | within the top's figure | within the top's figure | within the top's figure | sign-off |
+| Hold, 10 ps, SS and FF | met | bank +11.9 ps; top +9.2 ps func, +3.6 ps shift | top +9.9 ps func, +9.9 ps shift | bank +12.3 ps; top +9.6 ps func, +1.0 ps shift | top +9.9 ps func, +9.9 ps shift | sign-off |
+| Sustained updates per cycle, uniform random indices | at least 1.8 | 2.000 | 2.000 | 2.000 (mixed formats) | 2.000 | bench `test=workload` |
+| Peak updates per cycle | 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | bench `test=peak` |
+| Full drain | 256 cycles | 256 | 256 | 256 | 256 | bench `test=drain` |
+| Cells at first synthesis, all levels | about 48,000 (base), 52,000 (final) | 44,954 | +44 placed | 48,660 (+8.2%) | +43 placed | runs/2026-12-20-final-bank-placement.rst, runs/2026-12-20-eco1.rst |
+| Utilization at synthesis | 51% base, at most 56% final | 51.09% | 51.10% | 53.72% | 53.72% | `make utilization` |
+| Outline (die), aspect | at most 17,158 um2, at most 1.5 | 109.188 x 157.14 um, 1.44 | the same | the same | the same | flow/outline.tcl, `make revisions-match` |
+| SLVT share | at most 32% | 0% | 0% | 0% | 0% | `make vt-share` |
+| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF | 60.8 ps, 39.7 ps | 66.0 ps SS, 45.1 ps FF | 65.8 ps, 44.6 ps | `make skew` |
+| Idle power / full load, standard cells | at most 15% | 3.33% | 3.33% | 3.19% | 3.19% | `make idle-power` |
+| Static IR drop, bank and top shares | 0.8% and 1.2% | 0.54%; 0.85% VDD, 1.05% VSS | top 0.85%, 1.05% | 0.54%; 0.90% VDD, 0.95% VSS | top 0.92%, 0.95% | sign-off |
+| Router and DRC violations | 0 | 0 at both levels | 0 | 0 at both levels | 0 | sign-off (the top's deck samples 36 of 176 windows) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 26, 18; bank 30, 19 | top 26, 18 | top 26, 18; bank 30, 19 | top 26, 18 | sign-off; survivors in runs/2026-12-20-final-signoff.rst |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% | 100% at both levels | 100% | sign-off |
+| Power on the workload, TT | | 52.7 mW | 52.7 mW | 53.3 mW | 53.3 mW | sign-off |
 
-| Target | Limit | Base | Final | Source |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps; flat +21.8 ps | bank +3.1 ps, top +35.1 ps; flat +19.6 ps | sign-off; `make flat-timing` |
-| AXI clock, 80 ps uncertainty | 2.5 ns | within the top's +42.3 ps | within the top's +35.1 ps | sign-off |
-| Hold, 10 ps, SS and FF | met | bank +11.9 ps; top +9.2 ps func, +3.6 ps shift | bank +12.3 ps; top +9.6 ps func, +1.0 ps shift | sign-off |
-| Sustained updates per cycle, uniform random indices | at least 1.8 | 2.000 | 2.000 (mixed formats) | bench `test=workload` |
-| Peak updates per cycle | 2.0 | 2.000 | 2.000 | bench `test=peak` |
-| Full drain | 256 cycles | 256 | 256 | bench `test=drain` |
-| Cells at first synthesis, all levels | about 48,000 (base), 52,000 (final) | 44,954 | 48,660 (+8.2%) | runs/2026-12-20-final-bank-placement.rst |
-| Utilization at synthesis | 51% base, at most 56% final | 51.09% | 53.72% | `make utilization` |
-| Outline (die), aspect | at most 17,158 um2, at most 1.5 | 109.188 x 157.14 um, 1.44 | the same | flow/outline.tcl, `make revisions-match` |
-| SLVT share | at most 32% | 0% | 0% | `make vt-share` |
-| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF | 66.0 ps SS, 45.1 ps FF | `make skew` |
-| Idle power / full load, standard cells | at most 15% | 3.33% | 3.19% | `make idle-power` |
-| Static IR drop, bank and top shares | 0.8% and 1.2% | 0.54%; 0.85% VDD, 1.05% VSS | 0.54%; 0.90% VDD, 0.95% VSS | sign-off |
-| Router and DRC violations | 0 | 0 at both levels | 0 at both levels | sign-off (the top's deck samples 36 of 176 windows) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 26, 18; bank 30, 19 | top 26, 18; bank 30, 19 | sign-off; survivors in runs/2026-12-20-final-signoff.rst |
-| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels | sign-off |
-| Power on the workload, TT | | 52.7 mW | 53.3 mW | sign-off |
-
-Every figure is from the release run at commit 440ab6b (runs/2026-12-20-release.rst), except the cell
-counts, which are from the first synthesis of each revision. Timing and power through the SRAMs rest on
-their typical-only view and are estimates.
+The 1.0 figures are from the release run at commit 440ab6b, except the cell counts, which are from the
+first synthesis of each revision. The ECO 1 figures are from the working runs of runs/2026-12-20-eco1.rst;
+the banks of ECO 1 are the 1.0 banks. Timing and power through the SRAMs rest on their typical-only view
+and are estimates.
 
 ## Running the checks
 
@@ -60,9 +63,10 @@ Icarus Verilog, KLayout and Python 3 with NumPy. The test command, which CI runs
     make test
 
 It runs, for both revisions side by side (`REV=base` and `REV=final`, each building in `build/REV/`),
-`signoff --only lock,design,bench` at both levels, the mutation and coverage checks, the unit benches and the
-reference model's self-test, the bank and top flows through placement, `signoff --early` on both placed
-levels, and the project's own floorplan and scan check. Targets take the revision as `REV=base` (the
+`signoff --only lock,design,bench` at both levels of release 1.0, the bench, mutation and coverage checks
+and the four-state reset simulation of the ECO 1 design (patched copy in `build/REV_eco1/src`), the unit
+benches and the reference model's self-test, the bank and top flows through placement, `signoff --early`
+on both placed levels, and the project's own floorplan and scan check. Targets take the revision as `REV=base` (the
 default) or `REV=final`:
 
 | Target | What it does |
@@ -76,8 +80,11 @@ default) or `REV=final`:
 | `make checks-bad` | each own check run on a bad input, where it must fail |
 | `make bench-cb2` | the bench with two window entries, the bottom of the accepted range (its peak run misses 2.0) |
 | `make layout-checks STAGE=...` | scan shift through every chain, flat skew, flat timing and idle power on the databases of a stage |
-| `make signoff` | both revisions, both levels to GDS, `signoff` at each level, every own check and `make revisions-match` (hours; outside CI) |
-| `make release` | `make signoff` with release runs of `signoff`, then `make handoff` for both revisions |
+| `make signoff` | both revisions, both levels to GDS, then ECO 1 on each routed top, `signoff` at all six configurations, every own check and `make revisions-match` for the 1.0 and the ECO 1 tops (hours; outside CI) |
+| `make release` | `make signoff` with release runs of `signoff`, then `make handoff-eco` for both revisions |
+| `make eco-flow` | ECO 1 of REV: patched copy, its synthesis, the logic difference, the ECO stages on the routed 1.0 top, final views, in `build/REV_eco1/` |
+| `make eco-bench`, `make eco-mutants` | sign-off's bench, mutation and coverage checks of the ECO 1 design |
+| `make handoff-eco` | the hand-off views of REV with ECO 1 in `build/handoff/REV_eco1/` |
 | `make handoff` | database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed revision in `build/handoff/REV/` |
 | `make revisions-match` | the same outline, bank places and SRAM places in the routed databases of both revisions |
 | `make picture` | the layout picture above |
@@ -90,14 +97,15 @@ for the drop analysis in `signoff/merrick_sau.toml`.
 
 ## Open items
 
-- Thin margins: the bank's setup on the update port into the landing slots (+9.4 ps base, +3.1 ps final)
-  and the top's shift-mode hold at FF on the AXI inputs (+3.6 ps base, +1.0 ps final). Their causes are
-  in runs/2026-12-20-final-signoff.rst; the hold ECO repairs the func relation only.
+- Thin margins: the bank's setup on the update port into the landing slots (+9.4 ps base, +3.1 ps final),
+  whose cause is in runs/2026-12-20-final-signoff.rst. The top's shift-mode hold on the AXI inputs, thin in
+  1.0 (+3.6 ps base, +1.0 ps final), is repaired to +9.9 ps by ECO 1.
 - The top's DRC covers the 36 of 176 windows that the deck samples in each run. Four more draws on the
   final top were clean, but which windows they took is not reported.
-- The Liberty views carry the supplies as plain pins without `pg_pin` groups, and their arcs are
-  nominal, so the integration notes ask for hold at the unit's outputs to be timed flat
-  (runs/2026-12-20-handoff-readback.rst).
+- The Liberty arcs are nominal, so the integration notes ask for hold at the unit's outputs to be timed
+  flat (runs/2026-12-20-handoff-readback.rst). The supplies are `pg_pin` groups from ECO 1's hand-off on.
+- The project's flat timing check read shift hold on the AXI inputs at 9.2 and 9.6 ps on the 1.0 tops,
+  where sign-off read 3.6 and 1.0 ps (runs/2026-12-20-eco1.rst).
 - Mutants that survive change clock power only or nothing at the ports (runs/2026-12-20-second-review.rst
-  and runs/2026-12-20-final-signoff.rst).
+  and runs/2026-12-20-final-signoff.rst); ECO 1 has the same survivors.
 - The packed format's rounding rules await the customer's approval (doc/integration.rst).
