@@ -168,6 +168,40 @@ reset on the patched RTL, flat timing and skew, idle power, utilization (base 51
 patched copy, 1.0 51.09%; final 53.72%), SLVT share 0%, floorplan and scan, and each of them failed on its
 bad input.
 
+Testbench on the 1.0 and the ECO 1 RTL
+--------------------------------------
+
+The patched bench expects ``ID[15:8]`` of 0x11 or 0x12 and the ECO 1 rule, and ``test=axi`` ends with the
+reserved-mode cases (``+test=reserved`` runs them alone). Run with ``tb/run_bench.sh`` from the patched
+copy, all 12 runs pass on the ECO 1 RTL in both revisions (base 2.0 s, final 2.4 s for all runs). On a
+copy with the 1.0 RTL every run fails in both revisions, first on the ID::
+
+    ERROR cycle 171: ID revision 01 is neither 11 nor 12 (ECO 1, base or final)
+    ERROR cycle 455: read of 0x004: got 00000010, expected 00000000 under mask ffffffff      (test=axi)
+    0x313 over reset: CTRL reads 00000310 after a write of 00000313 with strobes 1111 over 00000000,
+    expected 00000000                                                                         (final)
+
+Scratch RTL mutants, never committed, each failed only ``test=axi`` through its reserved-mode part: BAD_MODE
+set at the write's own AXI edge (``ERROR read accepted 2 core edges after it returned 0100, expected
+0000``), the format bits cleared one AXI edge late under the AXI reset (``2 of 24 updates took the wrong
+format across the AXI reset``), the reserved-mode decode at any offset, the unmapped range starting above
+0x01C, and the BAD_MODE request blocked during the AXI reset. The reset and DRAIN cases also pass on the
+1.0 RTL, since the reset or the later write hides the difference, so they are shown failing only on those
+mutants.
+
+Hand-off views
+--------------
+
+``make handoff-eco REV=base`` and ``REV=final`` wrote the views of both ECO'd revisions, and
+``scripts/handoff_readback.sh base_eco1`` and ``final_eco1`` read them back with no failure, where release
+1.0's read-back had three (the supplies)::
+
+    PINS SS 0 mismatches
+    SUPPLIES voltage_map VDD 0.63, VSS 0; pg_pin VDD primary_power, VSS primary_ground
+    SUPPLIES 797 signal pins, 0 without related supply pins
+    READBACK final_eco1 PASS
+    READBACK base_eco1 PASS
+
 Not checked
 -----------
 
