@@ -19,6 +19,26 @@ merrick_sau-base,setup_slack_ns,0.042335
 merrick_sau-base,synth_cells,5222
 merrick_sau-base,timed_endpoints,11240
 merrick_sau-base,wire_length_um,77243.6
+merrick_sau-base_eco1,bench_drain_cycles,256
+merrick_sau-base_eco1,bench_idle_end_ns,7798.75
+merrick_sau-base_eco1,bench_idle_start_ns,5298.75
+merrick_sau-base_eco1,bench_load_end_ns,5218.12
+merrick_sau-base_eco1,bench_load_start_ns,216.875
+merrick_sau-base_eco1,bench_peak_updates_per_cycle,2
+merrick_sau-base_eco1,bench_sustained_updates_per_cycle,2
+merrick_sau-base_eco1,cell_area_um2,1339.77
+merrick_sau-base_eco1,core_area_um2,16587.2
+merrick_sau-base_eco1,die_area_um2,17157.8
+merrick_sau-base_eco1,excepted_endpoints,12
+merrick_sau-base_eco1,exceptions,6
+merrick_sau-base_eco1,hold_slack_ns,0.009888
+merrick_sau-base_eco1,max_delays_ns,11.25
+merrick_sau-base_eco1,period_ns,1.25
+merrick_sau-base_eco1,power_mw,52.7171
+merrick_sau-base_eco1,setup_slack_ns,0.042083
+merrick_sau-base_eco1,synth_cells,5287
+merrick_sau-base_eco1,timed_endpoints,11240
+merrick_sau-base_eco1,wire_length_um,77432.3
 merrick_sau-final,bench_drain_cycles,256
 merrick_sau-final,bench_idle_end_ns,7807.5
 merrick_sau-final,bench_idle_start_ns,5307.5
@@ -39,6 +59,26 @@ merrick_sau-final,setup_slack_ns,0.035093
 merrick_sau-final,synth_cells,5280
 merrick_sau-final,timed_endpoints,11280
 merrick_sau-final,wire_length_um,78593
+merrick_sau-final_eco1,bench_drain_cycles,256
+merrick_sau-final_eco1,bench_idle_end_ns,7807.5
+merrick_sau-final_eco1,bench_idle_start_ns,5307.5
+merrick_sau-final_eco1,bench_load_end_ns,5226.88
+merrick_sau-final_eco1,bench_load_start_ns,225.625
+merrick_sau-final_eco1,bench_peak_updates_per_cycle,2
+merrick_sau-final_eco1,bench_sustained_updates_per_cycle,2
+merrick_sau-final_eco1,cell_area_um2,1341.01
+merrick_sau-final_eco1,core_area_um2,16587.2
+merrick_sau-final_eco1,die_area_um2,17157.8
+merrick_sau-final_eco1,excepted_endpoints,12
+merrick_sau-final_eco1,exceptions,6
+merrick_sau-final_eco1,hold_slack_ns,0.009925
+merrick_sau-final_eco1,max_delays_ns,11.25
+merrick_sau-final_eco1,period_ns,1.25
+merrick_sau-final_eco1,power_mw,53.3194
+merrick_sau-final_eco1,setup_slack_ns,0.03504
+merrick_sau-final_eco1,synth_cells,5310
+merrick_sau-final_eco1,timed_endpoints,11280
+merrick_sau-final_eco1,wire_length_um,78845.2
 sau_bank-base,bench_drain_cycles,256
 sau_bank-base,bench_idle_end_ns,7798.75
 sau_bank-base,bench_idle_start_ns,5298.75
