@@ -278,10 +278,12 @@ foreach entry $changed {
 }
 
 # Remove the logic that nothing reads any more
+# Nets are visited in the order of their names, so that the stage repeats exactly.
 set removed {}
-proc sweep {net} {
-  global removed
-  if {[llength [$net getBTerms]]} {
+proc sweep {name} {
+  global removed block
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return
   }
   foreach iterm [$net getITerms] {
@@ -301,7 +303,7 @@ proc sweep {net} {
   set inputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend inputs [$iterm getNet]
+      lappend inputs [[$iterm getNet] getName]
     } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
       return
     }
@@ -313,8 +315,8 @@ proc sweep {net} {
     sweep $input
   }
 }
-foreach net [lsort -unique $released] {
-  sweep $net
+foreach name [lsort -unique [lmap net $released {$net getName}]] {
+  sweep $name
 }
 
 # Place each new cell at the middle of the cells that it joins
