@@ -11,7 +11,8 @@ name the 1.0 bank views and GDS, and the banks' own 1.0 sign-off runs judge them
 The figures below are from the working runs of 2026-12-20 (``make eco-flow REV=base`` and ``REV=final``,
 then ``signoff run signoff/merrick_sau.toml -D rev=base_eco1`` and ``rev=final_eco1``, and the project's own
 checks with ``BUILD=build/REV_eco1``). The 1.0 figures are those of the release 1.0 run
-(runs/2026-12-20-release.rst), whose databases the ECO starts from.
+(runs/2026-12-20-release.rst), whose databases the ECO starts from. The release 1.1 run
+(runs/2026-12-21-release-1.1.rst) repeated every figure below.
 
 Logic difference
 ----------------
@@ -208,8 +209,8 @@ Not checked
 - The DRC deck covered 36 of the top's 176 windows in each run, as in 1.0.
 - The testbench's cases for a reserved-mode write at the edges of the AXI reset assume an AXI master
   that is not itself in that reset.
-- The ECO stages were run at 4 threads here; make runs them at 6 (``ECO_CORES``), and the release run
-  repeats them at that count.
+- The first ECO stages were run at 4 threads; make runs them at 6 (``ECO_CORES``), as did the recorded
+  working runs and the release run.
 - The project's flat timing check gave +9.2 ps (base) and +9.6 ps (final) for shift hold at FF on the
   1.0 databases, where sign-off gave +3.6 and +1.0 ps on the AXI inputs. Its shift constraints are read
   the same way as the 1.0 flow read them, so it did not see those paths at their sign-off margin; it

@@ -177,3 +177,13 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - 43 cells added, 11 removed
      - 2026-12-20-eco1.rst
+   * - Release 1.1, 1.0 and ECO 1 of both revisions from a clean checkout (six SIGNOFF PASS, release runs)
+     - both
+     - GDS, full sign-off, ECO, hand-off
+     - +42.2 base, +35.0 final (ECO tops)
+     - 0
+     - +9.9 (FF, func and shift, ECO tops)
+     - 0
+     - 0 (router 0)
+     - 1.0 rebuilt byte for byte; ECO +44 and +43 cells
+     - 2026-12-21-release-1.1.rst

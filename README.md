@@ -15,14 +15,18 @@ plan and of the final revision in `doc/design_review.rst` and the notes for chip
 
 ## Status
 
-**ECO 1** changes the register file of both revisions after release 1.0: a `CTRL` write with the reserved
-mode changes no field, and `ID[15:8]` reads 0x11 (base) and 0x12 (final). It is made on each revision's
+**Release 1.1 is commit 027db19.** It adds ECO 1 to both revisions: a `CTRL` write with the reserved mode
+changes no field, and `ID[15:8]` reads 0x11 (base) and 0x12 (final). The ECO is made on each revision's
 routed 1.0 top by scripted stages (`flow/eco1.mk`, `eco/`), with the RTL and testbench changes as patches
 in `eco/` applied to a copy under `build/`; `rtl/` and the 1.0 testbench are frozen, so `make signoff`
-rebuilds the 1.0 databases exactly. The ECO adds 44 cells to the base top and 43 to the final top, removes
-the 6 and 11 gates it replaces, moves no 1.0 cell and keeps the 1.0 banks (runs/2026-12-20-eco1.rst).
-Release 1.1 is not cut yet: the working runs of the ECO tops pass every sign-off check but the bench
-count and frozen table that were fixed after them, and the clean `make release` is the next run.
+rebuilds the 1.0 databases exactly. It adds 44 cells to the base top and 43 to the final top, removes the
+6 and 11 gates it replaces, moves no 1.0 cell, keeps the 1.0 banks, and repairs hold in both modes
+(runs/2026-12-20-eco1.rst). From a clean checkout of it, `make release` gave **SIGNOFF PASS** at all six
+configurations as release runs: `sau_bank-base`, `sau_bank-final`, `merrick_sau-base`, `merrick_sau-final`,
+`merrick_sau-base_eco1` and `merrick_sau-final_eco1`. The own checks passed on the 1.0 and the ECO
+databases, `make revisions-match` passed for both pairs of tops, and the hand-off views of both ECO'd
+revisions were written and read back with no failure (runs/2026-12-21-release-1.1.rst, 181 minutes).
+Commit f6a8321 later makes the ECO's gate sweep repeat exactly; it was not rebuilt through a release run.
 
 **Release 1.0 is commit 440ab6b.** From a clean checkout of it, `make release` built both revisions to
 GDS at both levels from one set of floorplan scripts, with the same outline, pins, bank places and SRAM
@@ -49,9 +53,9 @@ places, and `signoff --release` gave **SIGNOFF PASS** at every level: `sau_bank-
 | Coverage, lines and branches | 90% | 100% at both levels | 100% | 100% at both levels | 100% | sign-off |
 | Power on the workload, TT | | 52.7 mW | 52.7 mW | 53.3 mW | 53.3 mW | sign-off |
 
-The 1.0 figures are from the release run at commit 440ab6b, except the cell counts, which are from the
-first synthesis of each revision. The ECO 1 figures are from the working runs of runs/2026-12-20-eco1.rst;
-the banks of ECO 1 are the 1.0 banks. Timing and power through the SRAMs rest on their typical-only view
+The 1.0 figures are from the release run at commit 440ab6b, which the release 1.1 run rebuilt byte for
+byte, except the cell counts, which are from the first synthesis of each revision. The ECO 1 figures are
+from the release 1.1 run (runs/2026-12-21-release-1.1.rst); the banks of ECO 1 are the 1.0 banks. Timing and power through the SRAMs rest on their typical-only view
 and are estimates.
 
 ## Running the checks
