@@ -119,9 +119,13 @@ if {$mode eq "shift"} {
 
 # Constrain the mode with the tree in place
 # The port budgets then count from the registers' mean clock arrival, as at sign-off.
-set ::clock_tree_built 1
+# Before the clock trees (FLAT_CLOCKS=ideal), clocks stay ideal and the budgets count from the edge.
+set propagated [expr {![info exists ::env(FLAT_CLOCKS)] || $::env(FLAT_CLOCKS) ne "ideal"}]
+set ::clock_tree_built $propagated
 read_sdc $sdc
-set_propagated_clock [all_clocks]
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
 if {$mode eq "shift"} {
   rename set_case_analysis {}
   rename constrained_case_analysis set_case_analysis
@@ -159,7 +163,7 @@ proc clock_arrivals {pin} {
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)} [$path tag] -> clock]} continue
     set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
     if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
       dict set found $clock $time

@@ -9,7 +9,7 @@ build=${BUILD:-build/base}
 stage=${STAGE:-6_final}
 work=${FLAT_WORK:-$build/checks/flat-timing}
 source "$root/scripts/layout_views.sh"
-echo "flat timing: build $build, stage $stage"
+echo "flat timing: build $build, stage $stage, clocks ${FLAT_CLOCKS:-propagated}"
 need_tool sta
 need_tool openroad
 
@@ -33,14 +33,45 @@ for mode in func shift; do
   echo "$mode constraints ${sdc[$mode]}"
 done
 
-# Time each mode and corner in a session of its own
+# Write each mode's constraints as the top alone reads them
+# Sign-off times the top with the banks as blocks, so its port budgets count from the top's own
+# registers. The flat sessions take those references from the top's database at each corner.
+# FLAT_BANK_VIEWS names the folder of the bank's timing views (default: the routed bank's).
+bank_views=${FLAT_BANK_VIEWS:-$build/sau_bank}
+top_db=$build/merrick_sau/$stage.odb
+[ -f "$top_db" ] || fail "$top_db is missing"
 mkdir -p "$work"
+declare -A bank_lib=([SS]=$bank_views/sau_bank_slow.lib [FF]=$bank_views/sau_bank_fast.lib)
+pids=()
+runs=()
+for mode in func shift; do
+  for corner in SS FF; do
+    [ -f "${bank_lib[$corner]}" ] || fail "${bank_lib[$corner]} is missing"
+    libraries=$(corner_libraries $corner) || fail "a Liberty file of the $corner corner is missing"
+    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBS=$libraries FLAT_SDC=${sdc[$mode]} FLAT_BANK_LIB=${bank_lib[$corner]} \
+      FLAT_TOP_DB=$top_db FLAT_TOP="$top_netlist $top_spef" FLAT_REFERENCE_SDC=$work/${mode}_$corner.sdc \
+      timeout 1200 openroad -no_init -exit scripts/flat_reference.tcl > "$work/${mode}_${corner}_reference.log" 2>&1 &
+    pids+=($!)
+    runs+=("$mode $corner")
+  done
+done
+echo "writing the port references of ${#runs[@]} sessions from $top_db"
+for index in "${!pids[@]}"; do
+  read -r mode corner <<< "${runs[$index]}"
+  if ! wait "${pids[$index]}" || ! grep -q '^wrote ' "$work/${mode}_${corner}_reference.log"; then
+    grep -E '^(ERROR|Error)' "$work/${mode}_${corner}_reference.log" | head -n 5
+    fail "cannot write the $mode constraints at $corner, see $work/${mode}_${corner}_reference.log"
+  fi
+  grep '^port budgets' "$work/${mode}_${corner}_reference.log" | sed "s/^/$mode $corner: /"
+done
+
+# Time each mode and corner in a session of its own
 runs=()
 pids=()
 for mode in func shift; do
   for corner in SS FF; do
     libraries=$(corner_libraries $corner) || fail "a Liberty file of the $corner corner is missing"
-    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBS=$libraries FLAT_SDC=${sdc[$mode]} \
+    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBS=$libraries FLAT_SDC=$work/${mode}_$corner.sdc \
       FLAT_TOP="$top_netlist $top_spef" FLAT_BANK="$bank_netlist $bank_spef" \
       timeout 1200 sta -no_init -exit scripts/flat_timing.tcl > "$work/${mode}_$corner.log" 2>&1 &
     pids+=($!)
