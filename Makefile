@@ -1,13 +1,16 @@
 # Merrick-SAU build and checks
 
 REV ?= base
-BUILD ?= build/$(REV)
+# Speed grade: empty for the 800 MHz parts, 900 for the 900 MHz grade, which builds in build/REV_900
+GRADE ?=
+export GRADE
+BUILD ?= build/$(REV)$(if $(GRADE),_$(GRADE))
 NUM_CORES ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff-runs
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: handoff-eco eco-flow signoff-eco eco-bench eco-mutants eco-four-state
+.PHONY: handoff-eco eco-flow signoff-eco eco-bench eco-mutants eco-four-state grade-flow signoff-grade handoff-grade
 .PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed release signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
 
 help:
@@ -18,6 +21,22 @@ help:
 	@echo "make bank-place     bank partition through placement"
 	@echo "make top-place      top level through placement"
 	@echo "make early          signoff --early on both placed levels"
+
+# ECO 1 of the revision, with the patched copy of the sources that the 900 MHz grade also reads
+ECO_REV = $(REV)_eco1
+ECO_BUILD = build/$(ECO_REV)
+ECO_SRC = $(ECO_BUILD)/src
+
+# The 900 MHz grade
+# It implements the ECO 1 RTL (the ECO's patched copy of the sources) at 1,111 ps. SLVT cells are
+# loaded for setup repair, and the top repairs hold in scan shift before routing.
+ifeq ($(GRADE),900)
+export CLOCK_PERIOD_PS := 1111
+export SAU_VT := LVT RVT SLVT
+export TOP_GRT_FROM := 4_3_shift
+else ifneq ($(GRADE),)
+$(error GRADE is empty or 900, not $(GRADE))
+endif
 
 include flow/sau_bank.mk
 include flow/merrick_sau.mk
@@ -61,10 +80,18 @@ bank-views-placed: $(BUILD)/sau_bank/3_2_place.odb flow/sau_bank/views_placed.tc
 top-place-early: bank-views-placed
 	$(MAKE) --no-print-directory top-place BANK_VIEWS=$(PLACED_VIEWS)
 
-# constraints and taps before routing, on both placed levels
+# constraints and taps before routing, on both placed levels, with the grade's configurations
+# when GRADE names one
+SIGNOFF_NAME = $(if $(GRADE),_$(GRADE))
 early: bank-place top-place-early
-	signoff run signoff/sau_bank.toml -D rev=$(REV) --early $(BUILD)/sau_bank/3_2_place.odb --out $(SIGNOFF_OUT)/sau_bank-early
-	signoff run signoff/merrick_sau.toml -D rev=$(REV) -D bank_views=/placed --early $(BUILD)/merrick_sau/3_2_place.odb --out $(SIGNOFF_OUT)/merrick_sau-early
+	signoff run signoff/sau_bank$(SIGNOFF_NAME).toml -D rev=$(REV) --early $(BUILD)/sau_bank/3_2_place.odb \
+	  --out $(SIGNOFF_OUT)/sau_bank$(SIGNOFF_NAME)-early
+	signoff run signoff/merrick_sau$(SIGNOFF_NAME).toml -D rev=$(REV) -D bank_views=/placed --early $(BUILD)/merrick_sau/3_2_place.odb \
+	  --out $(SIGNOFF_OUT)/merrick_sau$(SIGNOFF_NAME)-early
+
+# The 900 MHz grade of the final revision through placement, and its early sign-off (CI)
+grade-early:
+	$(if $(filter final,$(REV)),$(MAKE) --no-print-directory early GRADE=900,@echo "grade-early: run for the final revision only")
 
 # function checks of the ECO 1 design, on the patched copy of the sources
 eco-bench: eco-src
@@ -78,7 +105,7 @@ eco-four-state: eco-src
 
 # CI: every step runs and is reported, the first failure does not hide the rest
 # The frozen 1.0 design keeps its bench; mutants and coverage run on the ECO 1 design.
-CI_STEPS = bench eco-bench eco-mutants eco-four-state unit bank-place top-place-early early checks checks-bad
+CI_STEPS = bench eco-bench eco-mutants eco-four-state unit bank-place top-place-early early checks checks-bad grade-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -114,6 +141,24 @@ signoff-eco: eco-flow
 	MAKEFLAGS= STAGE=6_final BUILD=$(ECO_BUILD) REV=$(ECO_REV) POWER_BENCH=$(ECO_SRC)/tb/merrick_sau_tb.sv \
 	  scripts/run_steps.sh checks layout-checks checks-bad layout-checks-bad || status=1; \
 	exit $$status
+
+# The 900 MHz grade of one revision: both levels to GDS in build/REV_900, the sign-off command at
+# each level (the bank first), then the project's own checks on the grade's databases. The bench
+# is ECO 1's, on the ECO's patched copy of the sources.
+grade-flow:
+	$(MAKE) --no-print-directory signoff-flow GRADE=900
+
+signoff-grade: grade-flow
+	status=0; \
+	signoff run signoff/sau_bank_900.toml -D rev=$(REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merrick_sau_900.toml -D rev=$(REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	MAKEFLAGS= STAGE=6_final GRADE=900 REV=$(REV) BUILD=build/$(REV)_900 POWER_BENCH=$(ECO_SRC)/tb/merrick_sau_tb.sv \
+	  scripts/run_steps.sh checks layout-checks checks-bad layout-checks-bad || status=1; \
+	exit $$status
+
+# Hand-off views of the revision's 900 MHz grade, named REV_900
+handoff-grade:
+	$(MAKE) --no-print-directory handoff REV=$(REV) GRADE=900 HANDOFF_REV=$(REV)_900
 
 # Both revisions: the 1.0 flows side by side, then their ECOs, then sign-off of 1.0 and of the ECO
 # side by side (the final revision's frozen tables read the base revision's routed databases, and
@@ -154,7 +199,8 @@ handoff: $(HANDOFF_FLOW) flow/handoff.tcl constraints/merrick_sau.view.sdc scrip
 	cat $(HANDOFF_BUILD)/merrick_sau/6_final.v $(HANDOFF_BUILD)/sau_bank/6_final.v > $(HANDOFF_NAME).v
 	cp $(HANDOFF_BUILD)/merrick_sau/6_final.spef $(HANDOFF_NAME).spef
 	cp $(HANDOFF_BUILD)/sau_bank/6_final.spef $(HANDOFF)/sau_bank_$(HANDOFF_REV).spef
-	cp constraints/merrick_sau.func.sdc $(HANDOFF_NAME)_func.sdc
+	sed 's/^set clock_period 1250$$/set clock_period $(or $(CLOCK_PERIOD_PS),1250)/' constraints/merrick_sau.func.sdc > $(HANDOFF_NAME)_func.sdc
+	grep -q '^set clock_period $(or $(CLOCK_PERIOD_PS),1250)$$' $(HANDOFF_NAME)_func.sdc
 	cp constraints/merrick_sau.shift.sdc $(HANDOFF_NAME)_shift.sdc
 	for view in abstract slow typical fast; do \
 	  TOP_DIR=$(abspath $(HANDOFF_BUILD))/merrick_sau HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=$$view REV=$(HANDOFF_REV) \

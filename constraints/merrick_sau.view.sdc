@@ -5,7 +5,12 @@
 # helper that places port delays is not sourced.
 
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+# The period is the 800 MHz part's unless CLOCK_PERIOD_PS gives the grade's (1111 at 900 MHz).
+set clock_period 1250
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+  set clock_period $::env(CLOCK_PERIOD_PS)
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
 # AXI clock
@@ -21,5 +26,5 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Resets
 set reset_inputs [get_ports {rst_n axi_rst_n}]
-set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clock_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

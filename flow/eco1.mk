@@ -5,9 +5,6 @@
 # stages change the routed 1.0 top into build/REV_eco1/merrick_sau. The 1.0 banks are used as
 # they are, through a link to the 1.0 bank folder.
 
-ECO_REV = $(REV)_eco1
-ECO_BUILD = build/$(ECO_REV)
-ECO_SRC = $(ECO_BUILD)/src
 ECO_DIR = $(abspath $(ECO_BUILD))/merrick_sau
 ECO_START = $(abspath $(BUILD))/merrick_sau
 ECO_PATCHES = $(sort $(wildcard eco/eco1-*.patch))
@@ -92,7 +89,7 @@ $(ECO_DIR)/eco1_diff.rpt: $(ECO_DIR)/stamps/diff.sha256
 	mv $@.new $@
 
 # The ECO stages on the routed 1.0 top
-ECO_TIMED = $(TOP_FLOW)/corners.tcl constraints/merrick_sau.func.sdc constraints/merrick_sau.shift.sdc \
+ECO_TIMED = $(TOP_FLOW)/corners.tcl flow/thresholds.tcl constraints/merrick_sau.func.sdc constraints/merrick_sau.shift.sdc \
   $(TOP_BANK_LEF) $(addprefix $(BANK_VIEWS)/sau_bank_,slow.lib fast.lib typical.lib)
 
 define eco_stage

@@ -16,6 +16,7 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+  $(if $(GRADE),SAU_RTL_DIR=$(abspath $(ECO_SRC))/rtl) \
   WORK_HOME=$(TOP_DIR)/orfs \
   BANK_VIEWS=$(TOP_BANK_VIEWS) \
   REV=$(REV) \
@@ -32,12 +33,14 @@ TOP_OPENROAD = TOP_DIR=$(TOP_DIR) PLATFORM_DIR=$(TOP_PLATFORM) BANK_VIEWS=$(TOP_
 TOP_RTL = $(addprefix rtl/,$(shell grep -o '[a-z0-9_]*\.sv' $(TOP_FLOW)/config.mk))
 TOP_BANK_LEF = $(BANK_VIEWS)/sau_bank.lef
 TOP_BANK_SLOW = $(BANK_VIEWS)/sau_bank_slow.lib
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_FLOW)/config.mk constraints/merrick_sau.func.sdc \
+# The grade reads the ECO 1 sources, whose stamp follows their content.
+TOP_SOURCES = $(if $(GRADE),$(ECO_SRC)/applied $(ECO_BUILD)/stamps/src.sha256,$(TOP_RTL))
+TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_FLOW)/config.mk constraints/merrick_sau.func.sdc \
   $(TOP_BANK_LEF) $(TOP_BANK_SLOW)
-TOP_SETTINGS = REV=$(REV) DONT_USE=$(TOP_DONT_USE)
+TOP_SETTINGS = REV=$(REV) DONT_USE=$(TOP_DONT_USE)$(if $(GRADE), GRADE=$(GRADE))
 
 # Inputs of every timed stage after placement
-TOP_TIMED = $(TOP_FLOW)/corners.tcl constraints/merrick_sau.func.sdc constraints/merrick_sau.shift.sdc \
+TOP_TIMED = $(TOP_FLOW)/corners.tcl flow/thresholds.tcl constraints/merrick_sau.func.sdc constraints/merrick_sau.shift.sdc \
   $(TOP_BANK_LEF) $(addprefix $(BANK_VIEWS)/sau_bank_,slow.lib fast.lib typical.lib)
 
 .PHONY: top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-final
@@ -88,11 +91,12 @@ $(eval $(call top_stage,2_3_macros,2_2_pins.odb,flow/outline.tcl))
 $(eval $(call top_stage,2_4_pdn,2_3_macros.odb))
 $(eval $(call top_stage,2_5_taps,2_4_pdn.odb))
 $(eval $(call top_stage,3_1_scan_swap,2_5_taps.odb))
-$(eval $(call top_stage,3_2_place,3_1_scan_swap.odb,constraints/merrick_sau.func.sdc $(TOP_BANK_SLOW)))
+$(eval $(call top_stage,3_2_place,3_1_scan_swap.odb,constraints/merrick_sau.func.sdc flow/thresholds.tcl $(TOP_BANK_SLOW)))
 $(eval $(call top_stage,3_3_scan_stitch,3_2_place.odb,$(TOP_TIMED) $(TOP_FLOW)/scan_chains.tcl))
 $(eval $(call top_stage,4_1_cts,3_3_scan_stitch.odb,$(TOP_TIMED) $(TOP_FLOW)/clock_groups.tcl))
 $(eval $(call top_stage,4_2_hold,4_1_cts.odb,$(TOP_TIMED)))
-$(eval $(call top_stage,5_1_grt,4_2_hold.odb,$(TOP_TIMED)))
+$(eval $(call top_stage,4_3_shift,4_2_hold.odb,$(TOP_TIMED)))
+$(eval $(call top_stage,5_1_grt,$(or $(TOP_GRT_FROM),4_2_hold).odb,$(TOP_TIMED)))
 $(eval $(call top_stage,5_2_drt,5_1_grt.odb))
 $(eval $(call top_stage,5_3_fill,5_2_drt.odb))
 $(eval $(call top_stage,5_4_rcx,5_3_fill.odb))
@@ -118,6 +122,10 @@ TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 TOP_GDS = $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(TOP_BANK_VIEWS)/6_final.gds
+ifneq ($(filter SLVT,$(SAU_VT)),)
+TOP_LEFS += $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_GDS += $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+endif
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BANK_VIEWS)/6_final.gds
 	@echo "top: stream"

@@ -27,7 +27,8 @@ BANK_OPENROAD = BANK_DIR=$(abspath $(BANK_DIR)) PLATFORM_DIR=$(BANK_PLATFORM) \
 # Committed inputs, whose content starts a stage. Each revision builds in a folder of its own.
 BANK_RTL := $(addprefix rtl/,$(shell grep -o '[a-z0-9_]*\.sv' $(BANK_FLOW)/config.mk))
 BANK_SYNTH_INPUTS := $(BANK_RTL) $(BANK_FLOW)/config.mk constraints/sau_bank.func.sdc
-BANK_COMMON := flow/outline.tcl $(BANK_FLOW)/corners.tcl constraints/sau_bank.func.sdc constraints/sau_bank.shift.sdc
+BANK_COMMON := flow/outline.tcl flow/thresholds.tcl $(BANK_FLOW)/corners.tcl constraints/sau_bank.func.sdc \
+  constraints/sau_bank.shift.sdc
 
 .PHONY: bank-synth bank-floorplan bank-place bank-scan bank-cts bank-grt bank-route bank-final bank-views bank-content
 bank-synth: $(BANK_DIR)/1_synth.v
@@ -97,6 +98,10 @@ BANK_LEFS := $(BANK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(BANK_PLATFORM)/lef/fakeregfile_128x64.lef
 BANK_GDS := $(BANK_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(BANK_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+ifneq ($(filter SLVT,$(SAU_VT)),)
+BANK_LEFS += $(BANK_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+BANK_GDS += $(BANK_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+endif
 
 $(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.odb
 	@echo "bank: stream"

@@ -68,8 +68,13 @@ REVISIONS_ENV = STAGE=$(STAGE) MATCH_TOP_A=build/base/merrick_sau/$(STAGE).odb M
 .PHONY: revisions-match revisions-match-bad revisions-match-eco
 revisions-match revisions-match-bad: STAGE = 6_final
 
+# The 900 MHz grade of each revision against the 800 MHz base revision
 revisions-match:
 	$(REVISIONS_ENV) openroad -exit -no_init scripts/compare_revisions.tcl
+	for rev in base final; do \
+	  STAGE=$(STAGE) MATCH_TOP_B=build/$${rev}_900/merrick_sau/$(STAGE).odb MATCH_BANK_B=build/$${rev}_900/sau_bank/$(STAGE).odb \
+	    openroad -exit -no_init scripts/compare_revisions.tcl || exit 1; \
+	done
 
 # The same for the two ECO 1 tops, whose banks are the 1.0 banks
 revisions-match-eco: STAGE = 6_final
@@ -127,13 +132,22 @@ skew-bad:
 flat-timing:
 	$(LAYOUT_ENV) FLAT_WORK=$(CHECKS_DIR)/flat-timing bash scripts/flat_timing.sh
 
-# Tighten the core clock from 1250 ps to 1000 ps
+# Flat setup at placement of both levels, with ideal clocks and the placed bank's views
+flat-timing-placed:
+	$(LAYOUT_ENV) STAGE=3_2_place FLAT_CLOCKS=ideal FLAT_BANK_VIEWS=$(BUILD)/sau_bank/placed \
+	  FLAT_WORK=$(CHECKS_DIR)/flat-timing-placed bash scripts/flat_timing.sh
+
+# Tighten the core clock by a fifth, then raise the shift hold uncertainty from 10 to 30 ps
+# The second one fails only if shift hold is timed as sign-off times it.
 flat-timing-bad:
 	mkdir -p $(CHECKS_DIR)/bad
-	sed 's/-period 1250 /-period 1000 /' constraints/merrick_sau.func.sdc > $(CHECKS_DIR)/bad/merrick_sau.func.sdc
-	grep -q -- '-period 1000 ' $(CHECKS_DIR)/bad/merrick_sau.func.sdc
 	$(EXPECT_FAIL) '^FAIL +func SS: setup WNS -' -- \
-	  env $(LAYOUT_ENV) FLAT_WORK=$(CHECKS_DIR)/bad/flat-timing FLAT_FUNC_SDC=$(CHECKS_DIR)/bad/merrick_sau.func.sdc \
+	  env $(LAYOUT_ENV) FLAT_WORK=$(CHECKS_DIR)/bad/flat-timing CLOCK_PERIOD_PS=$$(( $(or $(CLOCK_PERIOD_PS),1250) * 4 / 5 )) \
+	  bash scripts/flat_timing.sh
+	sed 's/^set_clock_uncertainty -hold 10 /set_clock_uncertainty -hold 30 /' constraints/merrick_sau.shift.sdc > $(CHECKS_DIR)/bad/merrick_sau.shift.sdc
+	grep -q '^set_clock_uncertainty -hold 30 ' $(CHECKS_DIR)/bad/merrick_sau.shift.sdc
+	$(EXPECT_FAIL) '^FAIL +shift FF: .*hold WNS -' -- \
+	  env $(LAYOUT_ENV) FLAT_WORK=$(CHECKS_DIR)/bad/flat-timing FLAT_SHIFT_SDC=$(CHECKS_DIR)/bad/merrick_sau.shift.sdc \
 	  bash scripts/flat_timing.sh
 
 # Idle standard-cell power against full load on the workload, at TT

@@ -29,9 +29,9 @@ version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1
 [ "$version" -ge 13 ] || fail "iverilog $(command -v iverilog) is version $version, 13 or later is needed"
 echo "iverilog $(command -v iverilog), version $version"
 
-# List the sources from the revision's design file
+# List the sources from the revision's design file, the grade's when GRADE names one
 rev=${REV:-base}
-design=designs/merrick_sau.$rev.json
+design=designs/merrick_sau${GRADE:+_$GRADE}.$rev.json
 [ -f "$design" ] || fail "$design is missing"
 [ -f "$cells" ] || fail "clock gate model $cells is missing"
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")

@@ -18,7 +18,7 @@ set name $views/merrick_sau_$rev
 # Read the kit's Liberty of the corner and the register file's typical view
 # The kit's output pins carry timing groups that OpenSTA warns about and ignores.
 suppress_msg 1212
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
   }
@@ -31,6 +31,7 @@ if {$step ne "flat"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
 }
 

@@ -38,13 +38,13 @@ write_views() {
   echo "$level: netlist $view_netlist, parasitics $view_method"
 }
 
-# List one corner's Liberty files (SS, FF or TT), LVT and RVT, and the register file, on one line
+# List one corner's Liberty files (SS, FF or TT), LVT, RVT and SLVT, and the register file, on one line
 # A missing file is named on the error output and makes the list fail.
 corner_libraries() {
   local corner=$1
   local vt group file
   local files=()
-  for vt in LVT RVT; do
+  for vt in LVT RVT SLVT; do
     for group in AO:211120 INVBUF:220122 OA:211120 SIMPLE:211120; do
       files+=("$lib_dir/asap7sc7p5t_${group%%:*}_${vt}_${corner}_nldm_${group##*:}.lib.gz")
     done
@@ -60,7 +60,7 @@ corner_libraries() {
   echo "${files[*]}"
 }
 
-# Write simulation models of the LVT and RVT cells from the typical Liberty, and take the clock
+# Write simulation models of the LVT, RVT and SLVT cells from the typical Liberty, and take the clock
 # gates from the kit's own model, since Yosys leaves integrated clock gates out. The Liberty
 # models write their flops with nonblocking assignments, so a zero-delay clock tree settles
 # before any flop changes. Sets cell_models.

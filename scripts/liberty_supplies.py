@@ -81,7 +81,7 @@ def read_groups(text, path):
 
 def kit_voltages(kit, corner):
     """Return the VDD and VSS voltages that the kit's Liberty files of the corner give."""
-    files = sorted(path for group in KIT_GROUPS for vt in ("LVT", "RVT")
+    files = sorted(path for group in KIT_GROUPS for vt in ("LVT", "RVT", "SLVT")
                    for path in glob.glob(os.path.join(kit, f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_*.lib*")))
     if not files:
         raise LibertyError(f"no kit Liberty of corner {corner} in {kit}")

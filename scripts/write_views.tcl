@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # Load the typical corner
 # Estimation needs the cells' pin capacitances. The Liberty groups are those of sign-off.
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_${date}.lib.gz
   }

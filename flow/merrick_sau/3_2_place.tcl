@@ -4,7 +4,8 @@
 # Placement is timed at SS 0.63 V 100 C alone. The banks come in by their own slow view.
 set platform $::env(PLATFORM_DIR)
 source $platform/liberty_suppressions.tcl
-foreach flavor {LVT RVT} {
+source flow/thresholds.tcl
+foreach flavor $vt_flavors {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*]
   }
@@ -27,7 +28,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Keep the mapping's cell set
 # The flop without a scan twin, the scan flops and clock gates, and the smallest cells, which are
 # hard to reach with pins, stay out of repair.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use
+keep_slvt_out
 
 # Give each tied input its own tie cell
 repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
@@ -55,7 +58,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup $dont_use
 detailed_placement
 check_placement -verbose
 

@@ -10,6 +10,7 @@ source flow/merrick_sau/scan_chains.tcl
 # Free the scan enable and the test mode, so that repair sees the shift paths
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+keep_slvt_out
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]

@@ -13,7 +13,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use
+keep_slvt_out
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -279,7 +281,7 @@ close $file
 # Repair setup, then hold with a margin
 # Inputs with no minimum delay and shift paths between gated branches take about 1,200 hold
 # buffers, a sixth of the cells, so the buffer limit is raised.
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_setup $dont_use -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement

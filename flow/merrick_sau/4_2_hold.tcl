@@ -14,6 +14,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+keep_slvt_out
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set report $build/4_2_hold.rpt

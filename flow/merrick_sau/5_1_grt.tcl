@@ -1,14 +1,21 @@
 # Top global route
 
 set build $::env(TOP_DIR)
-read_db $build/4_2_hold.odb
+# The 900 MHz grade starts from its shift hold stage (TOP_GRT_FROM), the 800 MHz parts from 4_2_hold.
+set start 4_2_hold
+if {[info exists ::env(TOP_GRT_FROM)]} {
+  set start $::env(TOP_GRT_FROM)
+}
+read_db $build/$start.odb
 source flow/merrick_sau/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/merrick_sau.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 hide_crossing_hold
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use
+keep_slvt_out
 
 set report $build/5_1_grt.rpt
 file delete $report
@@ -50,7 +57,7 @@ report_stage "after global route"
 # all four banks, came out 15% over this stage's estimate and up to 10 ps over the limit.
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_setup $dont_use -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 5
 detailed_placement
 tee -quiet -append -file $log {global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion_repair.rpt -verbose}

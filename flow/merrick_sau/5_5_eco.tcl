@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc constraints/merrick_sau.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+keep_slvt_out
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]

@@ -9,7 +9,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 # Sources
 # The bank's RTL is not read: sau_bank is a black box taken from its Liberty view.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+# The 900 MHz grade reads the ECO 1 sources from SAU_RTL_DIR.
+SAU_RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(addprefix $(SAU_RTL_DIR)/, \
   sau_pkg.sv \
   sau_clock_gate.sv \
   sau_reset_sync.sv \
@@ -34,6 +36,14 @@ export ADDITIONAL_LIBS = $(BANK_VIEWS)/sau_bank_slow.lib
 # to keep leakage down for the idle power limit.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
+
+# Clock period for mapping, in ps: the 800 MHz part's, or the grade's from CLOCK_PERIOD_PS
+export ABC_CLOCK_PERIOD_IN_PS = $(or $(CLOCK_PERIOD_PS),1250)
+
+# The grade's SLVT cells, which only setup repair takes, need their abstracts in the database
+ifneq ($(filter SLVT,$(SAU_VT)),)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+endif
 
 # Mapping
 # The stock full-adder map builds the 32-bit counts as ripple chains of half adders, which miss

@@ -1,10 +1,12 @@
 # Top corners
 
-# List one corner's Liberty files for the LVT and RVT cells and the bank
+source flow/thresholds.tcl
+
+# List one corner's Liberty files for the cells of each flavor and the bank
 proc corner_libraries {corner view} {
   set dir $::env(PLATFORM_DIR)/lib/NLDM
   set files {}
-  foreach vt {LVT RVT} {
+  foreach vt $::vt_flavors {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       lappend files $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
     }

@@ -9,6 +9,9 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 source flow/sau_bank/corners.tcl
+if {"SLVT" in $vt_flavors} {
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 
 # Link the synthesised netlist
 read_verilog $build/1_synth.v

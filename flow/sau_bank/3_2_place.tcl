@@ -20,7 +20,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Keep the platform's don't-use cells and the flop without a scan twin out of repair
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use
+keep_slvt_out
 
 # Route signals on M2 to M7 and the clock from M4 up, as the top expects
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -74,7 +76,7 @@ detailed_placement
 # Repair aims 20 ps past zero, because routing estimates read some 20 to 40 ps worse than
 # placement on the update port paths.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_setup $dont_use -setup_margin 20 -repair_tns 100
 detailed_placement
 check_placement
 

@@ -12,7 +12,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use
+keep_slvt_out
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -122,7 +124,7 @@ tee -file $report -append {report_worst_slack -min}
 # Flat timing at the top reads hold inside the bank 4 to 6 ps worse than the bank alone, and
 # routing took another 5 ps from the placement estimate, so hold is repaired to 15 ps. Hold
 # buffers may not eat into the setup margin, which global routing needs.
-repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_setup $dont_use -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 20
 detailed_placement
 check_placement

@@ -7,7 +7,9 @@ set ::clock_tree_built 1
 read_sdc constraints/sau_bank.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use
+keep_slvt_out
 
 set report $build/5_1_grt.rpt
 file delete $report
@@ -29,7 +31,7 @@ tee -file $report -append {report_tns -min}
 # keeps the clock tree stage's margin, since detailed routing takes about 5 ps of it.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_setup $dont_use -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 5
 detailed_placement
 tee -file $report -append {global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_repair.rpt -verbose}

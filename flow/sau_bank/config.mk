@@ -35,6 +35,14 @@ export SYNTH_BLACKBOXES = fakeregfile_128x64
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 
+# Clock period for mapping, in ps: the 800 MHz part's, or the grade's from CLOCK_PERIOD_PS
+export ABC_CLOCK_PERIOD_IN_PS = $(or $(CLOCK_PERIOD_PS),1250)
+
+# The grade's SLVT cells, which only setup repair takes, need their abstracts in the database
+ifneq ($(filter SLVT,$(SAU_VT)),)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+endif
+
 # Mapping
 # The stock full-adder map and the internal ABC pass give slow adders at this size, so both are
 # left out and the final ABC pass maps for delay.

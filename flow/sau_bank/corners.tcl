@@ -1,10 +1,12 @@
 # Bank corners and parasitics
 
-# List one corner's Liberty files for the LVT and RVT cells and the register file
+source flow/thresholds.tcl
+
+# List one corner's Liberty files for the cells of each flavor and the register file
 proc corner_libraries {corner} {
   set dir $::env(PLATFORM_DIR)/lib/NLDM
   set files {}
-  foreach vt {LVT RVT} {
+  foreach vt $::vt_flavors {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       lappend files $dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
     }
