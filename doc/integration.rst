@@ -125,6 +125,37 @@ dozen cells next to the AXI register logic, and hold buffers.
 Software tells an ECO 1 part from a release 1.0 part by ``ID[15:12]``. A chip floorplanned with a
 release 1.0 view takes the ECO 1 views without change to its floorplan or pin connections.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is the ECO 1 design of either revision implemented anew for a 900 MHz ``clk``.
+``make handoff-grade REV=base`` writes its views to ``build/handoff/base_900/``, and ``REV=final`` to
+``build/handoff/final_900/``. The set has the files of `Hand-off views`_ with ``base_900`` or ``final_900``
+as ``REV`` in every name, so it can sit beside the 800 MHz sets. The functional SDC has the grade's period
+written in (``set clock_period 1111``). The file still takes ``CLOCK_PERIOD_PS`` from the environment when
+that variable is set, so leave it unset when you read the file. The shift SDC is that of the 800 MHz parts.
+
+The grade uses SLVT cells on its critical paths, so its netlist names cells of that flavor. Add the kit's
+SLVT LEF, GDS and Liberty to the chip's library set, which already holds the LVT and RVT ones, before you
+read the grade's views or time the netlist flat.
+
+Bring ``clk`` at 900 MHz and drive ``axi_clk_en`` as before (see `Clocks and phase`_). The unit then makes
+``axi_clk`` at 450 MHz on the same edges, and the interconnect must clock its side of the AXI port at
+450 MHz. Every port keeps the 800 MHz part's share of the period, which gives 444.4 ps on the lanes,
+``axi_clk_en`` and the other ``clk`` pins, 497.7 ps on ``sp_*`` and 1,066.6 ps on ``s_axi_*``. The interface
+page lists them beside the 800 MHz values. The multicycle paths under `Timing with the Liberty`_ apply
+unchanged. Take the clock latency at the ``clk`` pin from the grade's Liberty, because the table under
+`Clocks and phase`_ gives the 800 MHz parts' figures. The scan chains are stitched in the grade's own
+placement, so read the chain lengths and the inverted chains from its netlist, not from the table under
+`Scan`_.
+
+Software sees an ECO 1 part. ``ID[15:8]`` reads 0x11 (base) or 0x12 (final), the same values as the 800 MHz
+ECO 1 part, so software cannot tell the grade from that part by ``ID``.
+
+The grade has the outline, pins, pin order and bank places of the 800 MHz parts, and its sign-off compares
+them with the 800 MHz base revision. A chip floorplan therefore takes either speed without change. Inside
+the unit the 2% static drop is shared as 0.7% in a bank and 1.3% at the top.
+
 Clocks and phase
 ----------------
 

@@ -5,7 +5,8 @@ Merrick-SAU keeps 1,024 running sums of binary64 values and adds updates to them
 send updates on two lanes, load and drain the sums over a 256-bit stream port, and set the mode and read
 counts and errors over AXI4-Lite. This page gives everything that can be seen at the ports and registers,
 so that you can drive the unit and check it from the outside. It describes the parts of ECO 1, and `ECO 1`_
-gives what a release 1.0 part does differently.
+gives what a release 1.0 part does differently. `900 MHz grade`_ gives the clocks and port timing of the
+faster grade.
 
 Ports
 -----
@@ -23,7 +24,8 @@ the divided clock described under `Clocks and resets`_.
    * - ``clk``
      - in
      - 1
-     - Core clock, 800 MHz (1.25 ns). Scan shift clock at 100 MHz in test.
+     - Core clock, 800 MHz (1.25 ns), or 900 MHz (1.111 ns) in the 900 MHz grade. Scan shift clock at 100 MHz
+       in test.
    * - ``rst_n``
      - in
      - 1
@@ -509,3 +511,60 @@ Its revision field reads the release 1.0 values of the table under `Registers`_.
 
 Software tells the parts apart by the ECO level in ``ID[15:12]``. Apart from ``ID``, the parts differ only
 for software that writes MODE = 3.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade is an ECO 1 part of either revision built to run faster. Its register map, its ``ID``
+values (0x11 base, 0x12 final) and every cycle count are those of ECO 1, and everything on this page holds
+for it except the clock rates and the port timing below. ``axi_clk`` is still ``clk`` divided by two on the
+phase of ``axi_clk_en``, and the AXI budgets still refer to edge n+2 (see `Clocks and resets`_). Each port
+keeps the share of its clock's period that it has in the 800 MHz part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Clock
+     - 800 MHz part
+     - 900 MHz grade
+   * - Core clock period
+     - ``clk``
+     - 1,250 ps
+     - 1,111 ps
+   * - AXI clock period
+     - ``axi_clk``
+     - 2,500 ps
+     - 2,222 ps
+   * - Scan shift clock period
+     - ``clk``
+     - 10 ns
+     - 10 ns
+   * - Input and output delay of ``upd0_*``, ``upd1_*`` (40%)
+     - ``clk``
+     - 500 ps
+     - 444.4 ps
+   * - Input and output delay of ``sp_*`` (44.8%)
+     - ``clk``
+     - 560 ps
+     - 497.7 ps
+   * - Input and output delay of ``s_axi_*`` (48%)
+     - ``axi_clk``
+     - 1,200 ps
+     - 1,066.6 ps
+   * - Input delay of ``axi_clk_en``, ``rst_n``, ``axi_rst_n`` and ``scan_in``, output delay of ``scan_out``
+       (40%)
+     - ``clk``
+     - 500 ps
+     - 444.4 ps
+   * - Maximum delay from ``rst_n`` and ``axi_rst_n`` to their synchronizers, clock latency not counted
+     -
+     - 1,250 ps
+     - 1,111 ps
+   * - Input and output delay of every pin in shift
+     - ``clk``
+     - 2.0 ns
+     - 2.0 ns
+
+The delays are your side of each path, counted from the mean clock arrival inside the unit. The resets
+have no hold check, because they enter only two-register synchronizers.

@@ -704,6 +704,104 @@ moves no release 1.0 cell, and repairs hold in both modes (func and shift). The 
 unchanged. Each ECO'd top has a sign-off configuration of its own, ``signoff/merrick_sau.toml`` run with
 ``rev=base_eco1`` or ``rev=final_eco1``.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is a second implementation of both revisions, with ``clk`` at 1,111 ps (900 MHz) and
+``axi_clk`` at 2,222 ps (450 MHz). ``axi_clk`` is still ``clk`` divided by two at the same AXI clock gate and
+phase, and scan shift stays at 10 ns. Uncertainty, OCV and corners are those of `Timing budgets`_. The grade
+is built from the ECO 1 RTL, and no register is added and no RTL is changed for speed.
+
+.. table:: Sources of the 900 MHz grade
+
+   ==================  ==============================================================================
+   Taken from          Items
+   ==================  ==============================================================================
+   ECO 1 parts         RTL, function, every cycle count (six-cycle loop, nine cycles from the port
+                       register to the SRAM write), ID values, register map, testbench
+   800 MHz parts       Outline, pins, pin order, bank places, SRAM places, floorplan and grid scripts
+   The grade itself    Synthesis, placement, scan stitching, clock trees, routing, fill, extraction,
+                       GDS, and the power grid below M8 (built by the same scripts)
+   ==================  ==============================================================================
+
+``GRADE=900`` on any flow target builds the grade in ``build/REV_900/``, and ``make grade-flow``,
+``signoff-grade`` and ``handoff-grade`` take ``REV=base`` or ``REV=final``. The sign-off configurations are
+``sau_bank_900-base``, ``sau_bank_900-final``, ``merrick_sau_900-base`` and ``merrick_sau_900-final``
+(``signoff/sau_bank_900.toml`` and ``signoff/merrick_sau_900.toml`` run with ``rev``). Each compares its
+level's ports, pins, pin order and outline with the 800 MHz base revision.
+
+Port budgets
+~~~~~~~~~~~~
+
+The stream buffers, the stream register file and the AXI interconnect of the faster tile run on the same
+faster clocks, so their part of each cycle shrinks with the period. Every port therefore keeps the 800 MHz
+part's share of its clock's period, and the functional constraints compute each delay from the period
+(``CLOCK_PERIOD_PS``, 1250 when unset). At the 800 MHz delay of 560 ps the drain handshake would be about
+100 ps short.
+
+.. table:: Port budgets of the 900 MHz grade (func mode, inputs and outputs alike)
+
+   ===============================  ===========  ======  ============  ============
+   Ports                            Clock        Share   Delay         Left inside
+   ===============================  ===========  ======  ============  ============
+   ``upd0_*``, ``upd1_*``           ``clk``      40%     444.4 ps      626.6 ps
+   ``sp_*``                         ``clk``      44.8%   497.7 ps      573.3 ps
+   ``s_axi_*``                      ``axi_clk``  48%     1,066.6 ps    1,075.4 ps
+   Other ``clk`` pins and resets    ``clk``      40%     444.4 ps      626.6 ps
+   Bank update inputs               ``clk``      68%     755.5 ps      315.5 ps
+   Other bank ports                 ``clk``      48%     533.3 ps      537.7 ps
+   ===============================  ===========  ======  ============  ============
+
+The resets are also bounded to one core period (1,111 ps) from the pin, with no hold check.
+
+The bank keeps 1,111 - 755.5 - 40 = 315.5 ps for the landing-slot select, against 360 ps at 800 MHz. The
+update path as routed in the 800 MHz final revision (flat +19.6 ps) is 119 ps too long at 1,111 ps, and the
+share splits that loss between the levels. The top's part must shrink by about 80 ps, from about 835 ps in
+the routed 800 MHz top, and the bank's by about 40 ps. The 850 ps budget would leave the bank 221 ps, and a
+placed top reads far less than the routed top needs (584 against about 835 ps at 800 MHz), so the budget
+is taken from neither. Flat timing of both levels at placement and after routing checks the split.
+
+Thresholds and limits
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT only, LVT first, at the grade's period, so flops and clock buffers are LVT.
+SLVT cells are loaded later but kept out of every repair except setup repair, which first swaps thresholds
+(each cell keeps its footprint) and only then sizes and buffers. Hold buffers, slew repair and the clock
+trees use no SLVT. SLVT must stay at or below 32% of all cells, counted flat over the four banks and the
+top. Skew, idle power and utilization limits are those of the 800 MHz parts.
+
+The static drop grows with the clock and with SLVT leakage. The 800 MHz parts came to at most 0.54% in a
+bank against 0.8%, and 1.05% at the top against 1.2%. The bank has the more room, so the grade shares the
+2% per rail as 0.7% in a bank and 1.3% at the top.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+Every path loses 139 ps and must win it back without a register. A path of either level in either revision
+is critical when its slack at 800 MHz is under +160 ps, which covers the 139 ps and the 10 to 20 ps that a
+path moves between global route and sign-off. SLVT and sizing go to these cones. The list holds at least:
+
+.. table:: Critical paths of the 900 MHz grade
+
+   ================  ======================================================  ===============================
+   Path              Span                                                    Slack at 800 MHz
+   ================  ======================================================  ===============================
+   Update            Top skid register through the grant and the broadcast   +19.6 ps flat, final revision
+                     spine to a bank's landing slot
+   Drain handshake   ``sp_out_ready`` to the ``sp_out_valid`` register       +42.3 ps, base top (its worst)
+   Adder             Stage with least slack, at global route                 +130.8 ps (base E3),
+                                                                             +147.8 ps (final E4)
+   ================  ======================================================  ===============================
+
+The drain handshake takes about 608 ps inside the 800 MHz base unit, 44 ps of it in the port driver, which
+does not get faster. At 44.8% the unit has 573 ps, so the rest of the path must lose about 35 ps.
+
+Hold is repaired at FF in both modes in the grade's own flow, to 15 ps in the bank and 10 ps at the top.
+The top repairs shift hold again on the shift constraints before routing, because in shift the AXI inputs
+are referred to the mean arrival of ``clk``. SLVT makes hold at FF worse, and the bank's hold buffers land
+in its loop region, already at about 75% density, so check their count and the region's density after
+the bank's clock tree stage.
+
 Out of scope
 ------------
 
