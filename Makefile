@@ -11,6 +11,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 .PHONY: handoff-eco eco-flow signoff-eco eco-bench eco-mutants eco-four-state grade-flow signoff-grade handoff-grade
+.PHONY: signoff-runs signoff-eco-runs signoff-grade-runs grade-early
 .PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed release signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
 
 help:
@@ -122,7 +123,12 @@ signoff-flow: bank-final bank-views top-final
 # RELEASE=1 makes each sign-off run a release run, in which nothing may be open
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 
+# The sign-off runs and checks alone are signoff-runs, so that they can run beside another make
+# of the same revision's flow.
 signoff-revision: signoff-flow
+	$(MAKE) --no-print-directory signoff-runs
+
+signoff-runs:
 	status=0; \
 	signoff run signoff/sau_bank.toml -D rev=$(REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merrick_sau.toml -D rev=$(REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -136,6 +142,9 @@ signoff-revision: signoff-flow
 eco-flow: signoff-flow eco-final eco-reports
 
 signoff-eco: eco-flow
+	$(MAKE) --no-print-directory signoff-eco-runs
+
+signoff-eco-runs:
 	status=0; \
 	signoff run signoff/merrick_sau.toml -D rev=$(ECO_REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	MAKEFLAGS= STAGE=6_final BUILD=$(ECO_BUILD) REV=$(ECO_REV) POWER_BENCH=$(ECO_SRC)/tb/merrick_sau_tb.sv \
@@ -149,6 +158,9 @@ grade-flow:
 	$(MAKE) --no-print-directory signoff-flow GRADE=900
 
 signoff-grade: grade-flow
+	$(MAKE) --no-print-directory signoff-grade-runs
+
+signoff-grade-runs:
 	status=0; \
 	signoff run signoff/sau_bank_900.toml -D rev=$(REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merrick_sau_900.toml -D rev=$(REV) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -160,24 +172,27 @@ signoff-grade: grade-flow
 handoff-grade:
 	$(MAKE) --no-print-directory handoff REV=$(REV) GRADE=900 HANDOFF_REV=$(REV)_900
 
-# Both revisions: the 1.0 flows side by side, then their ECOs, then sign-off of 1.0 and of the ECO
-# side by side (the final revision's frozen tables read the base revision's routed databases, and
-# each ECO's the 1.0 top that it changes), and then the floorplan match of both pairs
+# Every configuration in three rounds of four jobs side by side: the 1.0 flows and the grade's flows
+# of both revisions; ECO 1 of both revisions beside the 1.0 sign-off runs; then the sign-off runs of
+# the ECOs and of the grade. The final revision's frozen tables read the base revision's routed
+# databases, each ECO's the 1.0 top that it changes, and the grade's the 1.0 base top. The floorplan
+# match of every pair comes last.
 signoff:
 	status=0; \
-	scripts/revisions.sh signoff-flow base final || status=1; \
-	scripts/revisions.sh eco-flow base final || status=1; \
-	scripts/revisions.sh signoff-revision base final || status=1; \
-	scripts/revisions.sh signoff-eco base final || status=1; \
+	scripts/side_by_side.sh signoff-flow:base signoff-flow:final grade-flow:base grade-flow:final || status=1; \
+	scripts/side_by_side.sh eco-flow:base eco-flow:final signoff-runs:base signoff-runs:final || status=1; \
+	scripts/side_by_side.sh signoff-eco-runs:base signoff-eco-runs:final signoff-grade-runs:base signoff-grade-runs:final \
+	  || status=1; \
 	scripts/run_steps.sh revisions-match revisions-match-bad revisions-match-eco || status=1; \
 	exit $$status
 
-# Release: sign-off of both revisions and their ECOs as release runs, then the hand-off views of
-# both ECO'd revisions
+# Release: every sign-off run as a release run, then the hand-off views of both ECO'd revisions
+# and of both revisions of the grade
 release:
 	status=0; \
 	$(MAKE) --no-print-directory signoff RELEASE=1 || status=1; \
-	for rev in base final; do $(MAKE) --no-print-directory handoff-eco REV=$$rev || status=1; done; \
+	scripts/side_by_side.sh handoff-eco:base handoff-eco:final || status=1; \
+	scripts/side_by_side.sh handoff-grade:base handoff-grade:final || status=1; \
 	exit $$status
 
 # Hand-off views of the routed revision: database, GDS, LEF, Liberty per corner, netlist, SPEF and

@@ -24,8 +24,8 @@ eco-reports: $(ECO_DIR)/6_final_slow.rpt $(ECO_DIR)/6_final_fast.rpt
 # Rewrite a stamp only when the hashes of its inputs or the settings change
 define eco_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(ECO_SETTINGS)'; sha256sum $(filter-out eco-content,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(ECO_SETTINGS)'; sha256sum $(filter-out eco-content,$^); } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 ECO_SOURCES = $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/run_bench.sh tb/runs.txt $(wildcard tb/unit/*) \

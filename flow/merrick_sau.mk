@@ -57,8 +57,8 @@ top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 # but unchanged file starts no stage.
 define top_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(TOP_SETTINGS)'; sha256sum $(filter-out top-content,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(TOP_SETTINGS)'; sha256sum $(filter-out top-content,$^); } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(TOP_DIR)/stamps/synth.sha256: $(TOP_SYNTH_INPUTS) top-content
@@ -98,9 +98,9 @@ $(eval $(call top_stage,4_2_hold,4_1_cts.odb,$(TOP_TIMED)))
 $(eval $(call top_stage,4_3_shift,4_2_hold.odb,$(TOP_TIMED)))
 $(eval $(call top_stage,5_1_grt,$(or $(TOP_GRT_FROM),4_2_hold).odb,$(TOP_TIMED)))
 $(eval $(call top_stage,5_2_drt,5_1_grt.odb))
-$(eval $(call top_stage,5_3_fill,5_2_drt.odb))
+$(eval $(call top_stage,5_3_fill,5_2_drt.odb,flow/fillers.tcl))
 $(eval $(call top_stage,5_4_rcx,5_3_fill.odb))
-$(eval $(call top_stage,5_5_eco,5_4_rcx.odb,$(TOP_TIMED)))
+$(eval $(call top_stage,5_5_eco,5_4_rcx.odb,$(TOP_TIMED) flow/fillers.tcl))
 $(eval $(call top_stage,6_final,5_5_eco.odb,$(TOP_TIMED) $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/scan_chains.tcl))
 
 # Time the final layout one corner at a time, as sign-off does

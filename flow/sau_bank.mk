@@ -45,8 +45,8 @@ bank-views: $(BANK_DIR)/sau_bank.lef $(BANK_DIR)/sau_bank_slow.lib $(BANK_DIR)/s
 # file starts no stage.
 define bank_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out bank-content,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out bank-content,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(BANK_DIR)/stamps/synth.sha256: $(BANK_SYNTH_INPUTS) bank-content
@@ -84,6 +84,9 @@ $(eval $(call bank_stage,5_1_grt,4_1_cts.odb))
 $(eval $(call bank_stage,5_2_drt,5_1_grt.odb))
 $(eval $(call bank_stage,5_3_fill,5_2_drt.odb))
 $(eval $(call bank_stage,6_final,5_3_fill.odb))
+
+# The fill stage also starts when the filler list changes
+$(BANK_DIR)/stamps/5_3_fill.sha256: flow/fillers.tcl
 
 # Both stages that trace the scan chains also start when the trace changes
 $(BANK_DIR)/stamps/3_3_scan_stitch.sha256 $(BANK_DIR)/stamps/6_final.sha256: $(BANK_FLOW)/scan_chains.tcl

@@ -2,11 +2,11 @@
 
 set build $::env(TOP_DIR)
 read_db $build/5_2_drt.odb
+source flow/fillers.tcl
 
 # Fill every gap in the rows
-# Each threshold flavour has its own implant layer, so a gap next to an RVT cell takes an RVT
-# filler and the others LVT ones.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own implant layer, so a gap takes fillers of its neighbours' flavour.
+filler_placement [filler_masters]
 global_connect
 check_placement
 

@@ -7,6 +7,7 @@ set build $::env(TOP_DIR)
 set ::env(TOP_CORNER) fast
 read_db $build/5_4_rcx.odb
 source flow/merrick_sau/corners.tcl
+source flow/fillers.tcl
 set ::clock_tree_built 1
 read_sdc constraints/merrick_sau.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -75,7 +76,7 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/5_5_eco.violations.rpt -verbose 1
 
 # Fill the rows again and join the supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement [filler_masters]
 global_connect
 check_placement
 

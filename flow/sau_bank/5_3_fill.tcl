@@ -2,10 +2,11 @@
 
 set build $::env(BANK_DIR)
 read_db $build/5_2_drt.odb
+source flow/fillers.tcl
 
 # Fill every gap in the rows
-# The placer fills a gap with cells of the threshold of its neighbours, so both flavours are given.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The placer fills a gap with cells of the threshold of its neighbours, so every flavour is given.
+filler_placement [filler_masters]
 global_connect
 check_placement
 
