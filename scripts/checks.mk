@@ -62,6 +62,12 @@ floorplan-check-bad:
 	$(EXPECT_FAIL) '^FAIL +SRAM 0 R0' -- \
 	  env FP_BANK_DB=$(CHECKS_DIR)/bad/sau_bank_macro.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
+# Setup slack into each stage of the bank's loop, R and E1 to E4, on the placed or the routed bank
+.PHONY: stage-slack
+stage-slack:
+	STAGE_DB=$(BUILD)/sau_bank/$(STAGE).odb STAGE_SPEF=$(if $(filter 6_final,$(STAGE)),$(BUILD)/sau_bank/6_final.spef,none) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init scripts/stage_slack.tcl
+
 # Same outline and the same bank and SRAM places and orientations in both revisions' databases
 REVISIONS_ENV = STAGE=$(STAGE) MATCH_TOP_A=build/base/merrick_sau/$(STAGE).odb MATCH_TOP_B=build/final/merrick_sau/$(STAGE).odb \
   MATCH_BANK_A=build/base/sau_bank/$(STAGE).odb MATCH_BANK_B=build/final/sau_bank/$(STAGE).odb
@@ -132,9 +138,10 @@ skew-bad:
 flat-timing:
 	$(LAYOUT_ENV) FLAT_WORK=$(CHECKS_DIR)/flat-timing bash scripts/flat_timing.sh
 
-# Flat setup at placement of both levels, with ideal clocks and the placed bank's views
+# Flat setup at placement of both levels, with ideal clocks and the placed bank's views; hold is
+# shown but not judged before the trees
 flat-timing-placed:
-	$(LAYOUT_ENV) STAGE=3_2_place FLAT_CLOCKS=ideal FLAT_BANK_VIEWS=$(BUILD)/sau_bank/placed \
+	$(LAYOUT_ENV) STAGE=3_2_place FLAT_CLOCKS=ideal FLAT_JUDGE=setup FLAT_BANK_VIEWS=$(BUILD)/sau_bank/placed \
 	  FLAT_WORK=$(CHECKS_DIR)/flat-timing-placed bash scripts/flat_timing.sh
 
 # Tighten the core clock by a fifth, then raise the shift hold uncertainty from 10 to 30 ps

@@ -9,7 +9,7 @@ build=${BUILD:-build/base}
 stage=${STAGE:-6_final}
 work=${FLAT_WORK:-$build/checks/flat-timing}
 source "$root/scripts/layout_views.sh"
-echo "flat timing: build $build, stage $stage, clocks ${FLAT_CLOCKS:-propagated}"
+echo "flat timing: build $build, stage $stage, clocks ${FLAT_CLOCKS:-propagated}, judging ${FLAT_JUDGE:-both}"
 need_tool sta
 need_tool openroad
 
@@ -104,8 +104,16 @@ for index in "${!runs[@]}"; do
   printf '%-6s %-6s %10s %12s %8s %10s %12s %8s\n' "$mode" "$corner" "$setup_wns" "$setup_tns" "$setup_failing" \
     "$hold_wns" "$hold_tns" "$hold_failing"
   verdict=PASS
-  if [ "$setup_failing" -ne 0 ] || [ "$hold_failing" -ne 0 ] || [ "$unclocked" -ne 0 ] \
-      || awk -v s="$setup_wns" -v h="$hold_wns" 'BEGIN { exit !(s < 0 || h < 0) }'; then
+  # Before the clock trees (FLAT_JUDGE=setup) hold is reported but not judged, since it is repaired
+  # only once the trees are built.
+  judged_failing=$hold_failing
+  judged_wns=$hold_wns
+  if [ "${FLAT_JUDGE:-both}" = setup ]; then
+    judged_failing=0
+    judged_wns=0
+  fi
+  if [ "$setup_failing" -ne 0 ] || [ "$judged_failing" -ne 0 ] || [ "$unclocked" -ne 0 ] \
+      || awk -v s="$setup_wns" -v h="$judged_wns" 'BEGIN { exit !(s < 0 || h < 0) }'; then
     verdict=FAIL
     failures=$((failures + 1))
   fi
@@ -114,6 +122,7 @@ done
 for run in "${runs[@]}"; do
   [[ $run =~ ^(PASS|FAIL) ]] && echo "$run"
 done
+grep -h '^UPDATE ' "$work"/func_SS.log "$work"/func_FF.log | sed 's/^UPDATE /update path: /'
 
 echo "parasitics: top $top_method, bank $bank_method"
 if [ $failures -gt 0 ]; then

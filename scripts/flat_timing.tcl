@@ -19,6 +19,20 @@ foreach name [lrange $unclocked 0 9] {
 # Report setup and hold
 report_checks -path_delay max -group_path_count 1 -fields {fanout capacitance slew} -digits 1
 report_checks -path_delay min -group_path_count 1 -fields {fanout capacitance slew} -digits 1
+# Report the update path from the top's skid registers into the banks' landing slots
+set update_pins [get_pins -quiet u_bank*/upd*]
+if {[llength $update_pins]} {
+  set paths [find_timing_paths -through $update_pins -path_delay max -group_path_count 1]
+  if {[llength $paths]} {
+    # Take the figures before the report, which frees the path
+    set path [lindex $paths 0]
+    set update_line [format "UPDATE %s %s slack %.1f from %s to %s" $mode $corner [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -through $update_pins -path_delay max -fields {fanout capacitance slew} -digits 1
+    puts $update_line
+  }
+}
+
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
