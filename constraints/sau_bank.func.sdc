@@ -44,9 +44,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst]
 # The landing slot is the only register on this port, so the top's skid register, credit check,
 # grant and broadcast spine take 68% of the period in front of it. At 800 MHz that is 850 ps: 60 ps
 # clock to output, 450 ps of grant and 340 ps of spine, which leaves 1250 - 850 - 40 = 360 ps in the
-# bank for the slot select. At 900 MHz the path as routed at 800 MHz is 119 ps long, and the same
-# share splits the loss between the levels: the top gets 755 ps (80 ps less) and the bank 316 ps
-# (44 ps less).
+# bank for the slot select. At 900 MHz the path as routed at 800 MHz is 119 ps too long, and the
+# same share splits that between the levels: the top gets 755.5 ps, about 80 ps under what its routed
+# path took at 800 MHz, and the bank keeps 315.5 ps, 44.5 ps under its 800 MHz share.
 set update_delay [expr {$clock_period * 68 / 100.0}]
 set update_inputs [get_ports {upd0_grant upd1_grant upd1_older upd0_word* upd0_value* upd0_format upd1_word* upd1_value* upd1_format}]
 set_input_delay {*}$outside -max $update_delay $update_inputs
