@@ -117,3 +117,41 @@ sau_bank-final,setup_slack_ns,0.003141
 sau_bank-final,synth_cells,10843
 sau_bank-final,timed_endpoints,7040
 sau_bank-final,wire_length_um,68720.9
+sau_bank_900-base,bench_drain_cycles,256
+sau_bank_900-base,bench_idle_end_ns,6937.77
+sau_bank_900-base,bench_idle_start_ns,4713.77
+sau_bank_900-base,bench_load_end_ns,4642.04
+sau_bank_900-base,bench_load_start_ns,192.932
+sau_bank_900-base,bench_peak_updates_per_cycle,2
+sau_bank_900-base,bench_sustained_updates_per_cycle,2
+sau_bank_900-base,cell_area_um2,1521.85
+sau_bank_900-base,core_area_um2,2983.94
+sau_bank_900-base,die_area_um2,3244.17
+sau_bank_900-base,excepted_endpoints,0
+sau_bank_900-base,exceptions,2
+sau_bank_900-base,hold_slack_ns,0.007362
+sau_bank_900-base,period_ns,1.111
+sau_bank_900-base,power_mw,13.8431
+sau_bank_900-base,setup_slack_ns,0.028402
+sau_bank_900-base,synth_cells,9931
+sau_bank_900-base,timed_endpoints,6832
+sau_bank_900-base,wire_length_um,63721.9
+sau_bank_900-final,bench_drain_cycles,256
+sau_bank_900-final,bench_idle_end_ns,6945.55
+sau_bank_900-final,bench_idle_start_ns,4721.55
+sau_bank_900-final,bench_load_end_ns,4649.83
+sau_bank_900-final,bench_load_start_ns,200.716
+sau_bank_900-final,bench_peak_updates_per_cycle,2
+sau_bank_900-final,bench_sustained_updates_per_cycle,2
+sau_bank_900-final,cell_area_um2,1659.32
+sau_bank_900-final,core_area_um2,2983.94
+sau_bank_900-final,die_area_um2,3244.17
+sau_bank_900-final,excepted_endpoints,0
+sau_bank_900-final,exceptions,2
+sau_bank_900-final,hold_slack_ns,0.01263
+sau_bank_900-final,period_ns,1.111
+sau_bank_900-final,power_mw,14.0084
+sau_bank_900-final,setup_slack_ns,0.002444
+sau_bank_900-final,synth_cells,10843
+sau_bank_900-final,timed_endpoints,7040
+sau_bank_900-final,wire_length_um,68630
