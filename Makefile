@@ -30,11 +30,16 @@ ECO_SRC = $(ECO_BUILD)/src
 
 # The 900 MHz grade
 # It implements the ECO 1 RTL (the ECO's patched copy of the sources) at 1,111 ps. SLVT cells are
-# loaded for setup repair, and the top repairs hold in scan shift before routing.
+# loaded for setup repair, and the top repairs hold in scan shift before routing. The top's clock
+# trees keep their leaf clusters small and split leaves that reach over 40 um, and global route
+# repairs slew with a margin of 40%.
 ifeq ($(GRADE),900)
 export CLOCK_PERIOD_PS := 1111
 export SAU_VT := LVT RVT SLVT
 export TOP_GRT_FROM := 4_3_shift
+export TOP_CLUSTER_DIAMETER := 20
+export TOP_LEAF_REACH := 40
+export TOP_SLEW_MARGIN := 40
 else ifneq ($(GRADE),)
 $(error GRADE is empty or 900, not $(GRADE))
 endif

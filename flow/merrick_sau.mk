@@ -61,6 +61,14 @@ define top_stamp
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
+# The clock tree and global route settings (the grade's) are written to a file of their own, which
+# starts only the stages that read them.
+TOP_TREE_SETTINGS = CLUSTER=$(TOP_CLUSTER_DIAMETER) REACH=$(TOP_LEAF_REACH) SLEW=$(TOP_SLEW_MARGIN)
+$(TOP_DIR)/stamps/tree_settings.txt: top-content
+	@mkdir -p $(@D)
+	@echo '$(TOP_TREE_SETTINGS)' > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
 $(TOP_DIR)/stamps/synth.sha256: $(TOP_SYNTH_INPUTS) top-content
 	$(top_stamp)
 
@@ -93,10 +101,10 @@ $(eval $(call top_stage,2_5_taps,2_4_pdn.odb))
 $(eval $(call top_stage,3_1_scan_swap,2_5_taps.odb))
 $(eval $(call top_stage,3_2_place,3_1_scan_swap.odb,constraints/merrick_sau.func.sdc flow/thresholds.tcl $(TOP_BANK_SLOW)))
 $(eval $(call top_stage,3_3_scan_stitch,3_2_place.odb,$(TOP_TIMED) $(TOP_FLOW)/scan_chains.tcl))
-$(eval $(call top_stage,4_1_cts,3_3_scan_stitch.odb,$(TOP_TIMED) $(TOP_FLOW)/clock_groups.tcl))
+$(eval $(call top_stage,4_1_cts,3_3_scan_stitch.odb,$(TOP_TIMED) $(TOP_FLOW)/clock_groups.tcl $(TOP_DIR)/stamps/tree_settings.txt))
 $(eval $(call top_stage,4_2_hold,4_1_cts.odb,$(TOP_TIMED)))
 $(eval $(call top_stage,4_3_shift,4_2_hold.odb,$(TOP_TIMED)))
-$(eval $(call top_stage,5_1_grt,$(or $(TOP_GRT_FROM),4_2_hold).odb,$(TOP_TIMED)))
+$(eval $(call top_stage,5_1_grt,$(or $(TOP_GRT_FROM),4_2_hold).odb,$(TOP_TIMED) $(TOP_DIR)/stamps/tree_settings.txt))
 $(eval $(call top_stage,5_2_drt,5_1_grt.odb))
 $(eval $(call top_stage,5_3_fill,5_2_drt.odb,flow/fillers.tcl))
 $(eval $(call top_stage,5_4_rcx,5_3_fill.odb))

@@ -134,8 +134,51 @@ foreach inst [$block getInsts] {
 # Build the trees from large buffers
 # BUFx12f drives a sink cluster or a long M5 branch alike, so the trees stay shallow. Dummy loads
 # are left out, because the groups are balanced by pad buffers afterwards.
+# The 900 MHz grade places the stream port's FIFO entries along the column's height, near each
+# bank's slice of the pins, and a default leaf cluster then spans 100 um (64 to 101 ps of clock slew
+# at TT). TOP_CLUSTER_DIAMETER holds its clusters to that many um.
+set cluster_args {}
+if {[info exists ::env(TOP_CLUSTER_DIAMETER)]} {
+  lappend cluster_args -sink_clustering_max_diameter $::env(TOP_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable {*}$cluster_args -repair_clock_nets -dont_use_dummy_load
+
+# Split the leaves that reach too far
+# Even with small clusters, the tree builder leaves a few of the load skid's flops, which sit at
+# their pins along the column's height, on a leaf 130 um away. With TOP_LEAF_REACH set, a leaf
+# buffer gives its flops further than that many um to a second buffer of its kind, placed at their
+# centre and fed from the same net.
+if {[info exists ::env(TOP_LEAF_REACH)]} {
+  set reach [expr {$::env(TOP_LEAF_REACH) * $dbu}]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} continue
+    set leaf [$driver getInst]
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+        lappend far $iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {![llength $far]} continue
+    set x [expr {$sum_x / [llength $far] / $dbu}]
+    set y [expr {$sum_y / [llength $far] / $dbu}]
+    set far_net [add_buffer $clock_buffer "[$leaf getName]_far" [[$leaf findITerm A] getNet] $x $y]
+    move_loads $far $far_net
+    incr split
+  }
+  puts "top: $split leaf nets split at $::env(TOP_LEAF_REACH) um"
+}
 
 # Run each bank branch down the west column
 # A chain of clock buffers, one at the gate and one at the bank's clock pin and the others evenly

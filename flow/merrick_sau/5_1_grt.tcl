@@ -54,9 +54,14 @@ report_stage "after global route"
 # Repair with routed parasitics
 # Cells that repair adds or resizes are legalised, and only their nets are routed again. Slew and
 # capacitance keep a margin of 25%, because the extracted slew of the update spine, one BUFx2 to
-# all four banks, came out 15% over this stage's estimate and up to 10 ps over the limit.
+# all four banks, came out 15% over this stage's estimate and up to 10 ps over the limit. In the
+# 900 MHz grade one spine net came out 0.4 ps over with that margin, so TOP_SLEW_MARGIN raises it.
+set slew_margin 25
+if {[info exists ::env(TOP_SLEW_MARGIN)]} {
+  set slew_margin $::env(TOP_SLEW_MARGIN)
+}
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin $slew_margin -cap_margin 25
 repair_setup $dont_use -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 5
 detailed_placement
