@@ -201,7 +201,7 @@ release:
 	exit $$status
 
 # Hand-off views of the routed revision: database, GDS, LEF, Liberty per corner, netlist, SPEF and
-# SDC per mode, each named by revision so that both sets can sit side by side. The Liberty views
+# SDC per mode, each named by revision so that both sets can sit side by side, then read back. The Liberty views
 # get the kit's supply pins from scripts/liberty_supplies.py, and write_timing_model's own output
 # stays in raw/.
 # HANDOFF_REV, HANDOFF_BUILD and HANDOFF_FLOW name an ECO's revision, build folder and flow
@@ -232,6 +232,7 @@ handoff: $(HANDOFF_FLOW) flow/handoff.tcl constraints/merrick_sau.view.sdc scrip
 	  $(PYTHON) scripts/liberty_supplies.py --corner $$corner --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	    $(HANDOFF)/raw/merrick_sau_$(HANDOFF_REV)_$$corner.lib $(HANDOFF_NAME)_$$corner.lib || exit 1; \
 	done
+	HANDOFF_DIR=$(HANDOFF) READBACK_DIR=$(abspath build)/readback bash scripts/handoff_readback.sh $(HANDOFF_REV)
 
 # Hand-off views of the revision's ECO 1
 handoff-eco:
