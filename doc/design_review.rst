@@ -330,3 +330,90 @@ levels, a good write after a reserved-mode write, either reset between the two a
 in the first cycle after either release, a reserved-mode write while a mode change is pending or before a
 DRAIN pass with clear starts, a W1C of BAD_MODE before and after a reserved-mode write, and the four ``ID``
 values (0x53410106, 0x53410206, 0x53411106 and 0x53411206 with six buffer entries).
+
+900 MHz grade review
+--------------------
+
+The plan's section on the 900 MHz grade was reviewed twice by reviewers who had no part in it. The first
+review had the requirements, the whole plan with the grade's section, the grade's limits and the 800 MHz
+parts' measured figures, and reported G-1 to G-4. The second had only the requirements, this
+specification as it stood before the grade and the grade's section, and hunted faults against the budgets
+and at mode changes (R9-1 to R9-5). The figures under "Covered by" are from the runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1, the drain handshake at the 800 MHz port delay
+     - The base top's worst path at 800 MHz, ``sp_out_ready`` to the ``sp_out_valid`` register, uses
+       about 608 ps inside the unit. With 560 ps of input delay kept at 1,111 ps the unit has 511 ps, and
+       threshold swaps recover at most about 91 ps.
+     - high
+     - Every port keeps the 800 MHz part's share of its clock's period (stream port 44.8%, 497.7 ps),
+       computed in the constraints from the period. The unit then has 573 ps. The path's cone takes
+       threshold swaps and sizing in setup repair.
+     - Placed timing of the grade tops at SS: the drain handshake is the top's worst path, +62.8 ps (base) and +47.4 ps (final), within 6% of the period before the clock tree; sign-off of ``merrick_sau_900-base`` and ``-final`` (runs/2026-12-21-grade-900.rst)
+   * - G-2, a partition budget read from the placed top
+     - The placed 800 MHz top reached the bank pins at 584 ps where the routed top needed about 835 ps. A
+       budget near 584 ps would show the grade's bank +130 ps and put the whole loss on the top.
+     - high
+     - The bank's update port takes 68% of the period (755.5 ps), the 800 MHz share, which splits the
+       119 ps between the levels. Flat timing checks the split at placement of both levels and after
+       routing.
+     - ``make flat-timing-placed`` and ``make flat-timing`` on the grade: update path +139.7 and +113.6 ps at placement, +129.9 and +102.2 ps after routing; the banks' own sign-off slack +28.4 and +2.4 ps (runs/2026-12-21-grade-900.rst)
+   * - G-3, the adder stages with least slack
+     - At global route at 800 MHz, base E3 had +130.8 ps and final E4 +147.8 ps, which read -8.2 and
+       +8.8 ps at 1,111 ps.
+     - medium
+     - Every path under +160 ps at 800 MHz is on the critical list, and setup repair swaps thresholds on
+       the paths that miss.
+     - ``make stage-slack`` at placement and on the routed banks: least adder stage base E3 +40.2 then +35.8 ps, final E3 +79.2 then +55.9 ps (runs/2026-12-21-grade-900.rst)
+   * - G-4, the base held to 56%
+     - A base mapped for delay 2% larger reads 51.8%, which "at most 56% in either revision" passes.
+     - low
+     - Utilization is held as for the 800 MHz parts: base under 51.5%, final at most 56%. Speed comes
+       from threshold swaps first, which keep each footprint.
+     - ``make utilization`` on the grade: 51.10% (base) and 53.72% (final) at synthesis, whose netlists equal the 800 MHz ones
+   * - R9-1, the split checked at placement
+     - The placed top was 251 ps optimistic on the update path at 800 MHz, twice the 119 ps to recover.
+       A grade top that places at 584 ps and routes at 835 ps passes both placement checks and misses by
+       121 ps after routing.
+     - high
+     - Placement is not taken as the proof. The update path is reported flat at placement, after the
+       clock trees (the top's stages) and on the routed layouts of both levels, and sign-off of both
+       levels and the flat check after routing decide.
+     - Flat update path +139.7 and +113.6 ps at placement against +129.9 and +102.2 ps after routing (runs/2026-12-21-grade-900.rst); sign-off of both levels
+   * - R9-2, base utilization room
+     - From 51.0% the base has 47 to 85 um2 before 51.5%. Buffer trees on the landing slots, hold cells
+       and upsizing may use it up.
+     - medium
+     - Synthesis at 1,111 ps keeps the 800 MHz netlist, and speed comes from threshold swaps, which keep
+       each footprint. Utilization counts the synthesized cells against the 800 MHz core.
+     - ``make utilization``: 51.10% at synthesis; 1,486 SLVT cells in the base counted flat, each in its LVT cell's footprint
+   * - R9-3, idle power with SLVT leakage
+     - At the derivation's own point, idle clock power is 30% of full-load clock power; SLVT leakage of 2%
+       of full load would give 16.7%.
+     - medium
+     - SLVT stays on the cones that miss, so its leakage is small. The idle check is run on each routed
+       grade netlist with the workload.
+     - ``make idle-power`` on the routed grade netlists: 3.69% (base) and 3.52% (final) of full load, with SLVT at 2.88% and 2.48% of all cells
+   * - R9-4, the reference of the update budget at the two levels
+     - If the bank refers its 755.5 ps to its pin and the top to the bank's mean arrival, the bank's
+       insertion delay counts on both sides; a landing slot clocked early loses more.
+     - low
+     - Both levels refer every port budget to the mean clock arrival of their own registers, as sign-off
+       does (the constraints take it from the sign-off helper). The flat check times the path into every
+       landing slot with the real clock arrivals of both levels.
+     - ``make flat-timing`` after routing, update path into every landing slot: +129.9 and +102.2 ps
+   * - R9-5, the threshold of the critical list for ``axi_clk`` paths
+     - Paths within ``axi_clk`` lose 278 ps and AXI port paths 145 ps, not 139 ps, so a +160 ps threshold
+       can miss them.
+     - low
+     - The grade's sign-off and flat timing report every path group, ``axi_clk`` included, and setup
+       repair works on whatever misses.
+     - Sign-off of the grade tops reports ``axi_clk`` with the other groups; the grade tops' ``axi_clk`` paths had +534.8 and +521.0 ps at placement
