@@ -5,7 +5,9 @@ Merrick-SAU is the floating-point scatter-add unit beside the stream register fi
 fixed order, up to two updates a cycle. A 256-bit stream port loads and drains the sums, and AXI4-Lite
 registers hold the mode, counts and error flags. It is built for ASAP7 at 800 MHz as a hardened bank
 partition `sau_bank`, placed four times, under the top level `merrick_sau`. The base revision adds binary64
-values; the final revision (packed dual binary32) shares its outline, pins and macro placement.
+values; the final revision (packed dual binary32) shares its outline, pins and macro placement. A 900 MHz
+grade of both revisions, built from the ECO 1 RTL by the same scripts (`GRADE=900`), keeps that outline,
+pins and macro placement.
 
 ![Floorplan of the final revision's routed top: the west column of top logic (green) and four banks stacked on the east side, each with its two SRAMs (orange)](runs/layout-top-final.png)
 
@@ -14,6 +16,16 @@ plan and of the final revision in `doc/design_review.rst` and the notes for chip
 `doc/integration.rst`.
 
 ## Status
+
+**900 MHz grade (working runs; release 1.2 not yet run).** Both revisions of the ECO 1 RTL are
+implemented at 1,111 ps in `build/REV_900/` with the 800 MHz outline, pins, pin order, bank places and
+SRAM places. Port delays keep the 800 MHz shares of the period, the bank's update port takes 68% of it,
+SLVT cells enter only through setup repair (2.9% and 2.5% of all cells), and the drop limit is shared
+0.7% in a bank and 1.3% at the top. The working runs gave **SIGNOFF PASS** at `sau_bank_900-base`,
+`sau_bank_900-final`, `merrick_sau_900-base` and `merrick_sau_900-final`, and the own checks, the revision
+match with the 800 MHz base and the hand-off read-back passed (runs/2026-12-21-grade-900.rst). The first
+attempt failed the clock-pin slew limit at the top, which the second fixed in the clock tree stage. A
+`make release` of release 1.2 (all ten configurations from a clean checkout) was not run in this session.
 
 **Release 1.1 is commit 027db19.** It adds ECO 1 to both revisions: a `CTRL` write with the reserved mode
 changes no field, and `ID[15:8]` reads 0x11 (base) and 0x12 (final). The ECO is made on each revision's
@@ -33,29 +45,33 @@ GDS at both levels from one set of floorplan scripts, with the same outline, pin
 places, and `signoff --release` gave **SIGNOFF PASS** at every level: `sau_bank-base`, `merrick_sau-base`,
 `sau_bank-final` and `merrick_sau-final` (runs/2026-12-20-release.rst, 127 minutes).
 
-| Target | Limit | Base 1.0 | Base ECO 1 | Final 1.0 | Final ECO 1 | Source |
-|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps; flat +21.8 ps | top +42.2 ps; flat +21.9 ps | bank +3.1 ps, top +35.1 ps; flat +19.6 ps | top +35.0 ps; flat +19.3 ps | sign-off; `make flat-timing` |
-| AXI clock, 80 ps uncertainty | 2.5 ns | within the top's figure | within the top's figure | within the top's figure | within the top's figure | sign-off |
-| Hold, 10 ps, SS and FF | met | bank +11.9 ps; top +9.2 ps func, +3.6 ps shift | top +9.9 ps func, +9.9 ps shift | bank +12.3 ps; top +9.6 ps func, +1.0 ps shift | top +9.9 ps func, +9.9 ps shift | sign-off |
-| Sustained updates per cycle, uniform random indices | at least 1.8 | 2.000 | 2.000 | 2.000 (mixed formats) | 2.000 | bench `test=workload` |
-| Peak updates per cycle | 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | bench `test=peak` |
-| Full drain | 256 cycles | 256 | 256 | 256 | 256 | bench `test=drain` |
-| Cells at first synthesis, all levels | about 48,000 (base), 52,000 (final) | 44,954 | +44 placed | 48,660 (+8.2%) | +43 placed | runs/2026-12-20-final-bank-placement.rst, runs/2026-12-20-eco1.rst |
-| Utilization at synthesis | 51% base, at most 56% final | 51.09% | 51.10% | 53.72% | 53.72% | `make utilization` |
-| Outline (die), aspect | at most 17,158 um2, at most 1.5 | 109.188 x 157.14 um, 1.44 | the same | the same | the same | flow/outline.tcl, `make revisions-match` |
-| SLVT share | at most 32% | 0% | 0% | 0% | 0% | `make vt-share` |
-| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF | 60.8 ps, 39.7 ps | 66.0 ps SS, 45.1 ps FF | 65.8 ps, 44.6 ps | `make skew` |
-| Idle power / full load, standard cells | at most 15% | 3.33% | 3.33% | 3.19% | 3.19% | `make idle-power` |
-| Static IR drop, bank and top shares | 0.8% and 1.2% | 0.54%; 0.85% VDD, 1.05% VSS | top 0.85%, 1.05% | 0.54%; 0.90% VDD, 0.95% VSS | top 0.92%, 0.95% | sign-off |
-| Router and DRC violations | 0 | 0 at both levels | 0 | 0 at both levels | 0 | sign-off (the top's deck samples 36 of 176 windows) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 26, 18; bank 30, 19 | top 26, 18 | top 26, 18; bank 30, 19 | top 26, 18 | sign-off; survivors in runs/2026-12-20-final-signoff.rst |
-| Coverage, lines and branches | 90% | 100% at both levels | 100% | 100% at both levels | 100% | sign-off |
-| Power on the workload, TT | | 52.7 mW | 52.7 mW | 53.3 mW | 53.3 mW | sign-off |
+| Target | Limit | Base 1.0 | Base ECO 1 | Final 1.0 | Final ECO 1 | Base 900 MHz | Final 900 MHz | Source |
+|---|---|---|---|---|---| --- | --- |---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps; flat +42.3 ps | top +42.2 ps; flat +42.1 ps | bank +3.1 ps, top +35.1 ps; flat +35.1 ps | top +35.0 ps; flat +35.0 ps | 1.111 ns: bank +28.4 ps, top +51.4 ps; flat +34.6 ps | 1.111 ns: bank +2.4 ps, top +0.8 ps; flat +0.8 ps | sign-off; `make flat-timing` |
+| AXI clock, 80 ps uncertainty | 2.5 ns | within the top's figure | within the top's figure | within the top's figure | within the top's figure | 2.222 ns, within the top's figure | 2.222 ns, within the top's figure | sign-off |
+| Hold, 10 ps, SS and FF | met | bank +11.9 ps; top +9.2 ps func, +3.6 ps shift | top +9.9 ps func, +9.9 ps shift | bank +12.3 ps; top +9.6 ps func, +1.0 ps shift | top +9.9 ps func, +9.9 ps shift | bank +7.4 ps; top +6.9 ps func, +2.4 ps shift | bank +12.6 ps; top +9.2 ps func, +7.3 ps shift | sign-off |
+| Sustained updates per cycle, uniform random indices | at least 1.8 | 2.000 | 2.000 | 2.000 (mixed formats) | 2.000 | 2.000 | 2.000 | bench `test=workload` |
+| Peak updates per cycle | 2.0 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | bench `test=peak` |
+| Full drain | 256 cycles | 256 | 256 | 256 | 256 | 256 | 256 | bench `test=drain` |
+| Cells at first synthesis, all levels | about 48,000 (base), 52,000 (final) | 44,954 | +44 placed | 48,660 (+8.2%) | +43 placed | 45,011 (the ECO 1 netlist) | 48,682 (the ECO 1 netlist) | runs/2026-12-20-final-bank-placement.rst, runs/2026-12-20-eco1.rst |
+| Utilization at synthesis | 51% base, at most 56% final | 51.09% | 51.10% | 53.72% | 53.72% | 51.10% | 53.72% | `make utilization` |
+| Outline (die), aspect | at most 17,158 um2, at most 1.5 | 109.188 x 157.14 um, 1.44 | the same | the same | the same | the same | the same | flow/outline.tcl, `make revisions-match` |
+| SLVT share | at most 32% | 0% | 0% | 0% | 0% | 2.88% | 2.48% | `make vt-share` |
+| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF | 60.8 ps, 39.7 ps | 66.0 ps SS, 45.1 ps FF | 65.8 ps, 44.6 ps | 59.4 ps SS, 41.4 ps FF | 63.6 ps SS, 45.0 ps FF | `make skew` |
+| Idle power / full load, standard cells | at most 15% | 3.33% | 3.33% | 3.19% | 3.19% | 3.69% | 3.52% | `make idle-power` |
+| Static IR drop, bank and top shares | 0.8% and 1.2% | 0.54%; 0.85% VDD, 1.05% VSS | top 0.85%, 1.05% | 0.54%; 0.90% VDD, 0.95% VSS | top 0.92%, 0.95% | grade shares 0.7% and 1.3%: 0.58%; 0.93% | 0.58%; 0.98% | sign-off |
+| Router and DRC violations | 0 | 0 at both levels | 0 | 0 at both levels | 0 | 0 | 0 | sign-off (the top's deck samples 36 of 176 windows) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 26, 18; bank 30, 19 | top 26, 18 | top 26, 18; bank 30, 19 | top 26, 18 | top 26, 18; bank 30, 19 | top 26, 18; bank 30, 19 | sign-off; survivors in runs/2026-12-20-final-signoff.rst |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% | 100% at both levels | 100% | 100% | 100% | sign-off |
+| Power on the workload, TT | | 52.7 mW | 52.7 mW | 53.3 mW | 53.3 mW | 57.2 mW | 57.9 mW | sign-off |
 
 The 1.0 figures are from the release run at commit 440ab6b, which the release 1.1 run rebuilt byte for
 byte, except the cell counts, which are from the first synthesis of each revision. The ECO 1 figures are
-from the release 1.1 run (runs/2026-12-21-release-1.1.rst); the banks of ECO 1 are the 1.0 banks. Timing and power through the SRAMs rest on their typical-only view
+from the release 1.1 run (runs/2026-12-21-release-1.1.rst); the banks of ECO 1 are the 1.0 banks. The flat
+figures of all parts are from the corrected flat timing check (runs/2026-12-21-flat-timing.rst). The
+900 MHz figures are from the working runs of the grade's second attempt (runs/2026-12-21-grade-900.rst),
+against the grade's limits: clocks of 1.111 and 2.222 ns, port delays at the 800 MHz shares of the period,
+and the drop shared 0.7% in a bank and 1.3% at the top. Timing and power through the SRAMs rest on their typical-only view
 and are estimates.
 
 ## Running the checks
@@ -70,7 +86,8 @@ It runs, for both revisions side by side (`REV=base` and `REV=final`, each build
 `signoff --only lock,design,bench` at both levels of release 1.0, the bench, mutation and coverage checks
 and the four-state reset simulation of the ECO 1 design (patched copy in `build/REV_eco1/src`), the unit
 benches and the reference model's self-test, the bank and top flows through placement, `signoff --early`
-on both placed levels, and the project's own floorplan and scan check. Targets take the revision as `REV=base` (the
+on both placed levels, and the project's own floorplan and scan check; for the final revision it also runs
+the 900 MHz grade's synthesis and placement of both levels and `signoff --early` on them (`grade-early`). Targets take the revision as `REV=base` (the
 default) or `REV=final`:
 
 | Target | What it does |
@@ -84,13 +101,17 @@ default) or `REV=final`:
 | `make checks-bad` | each own check run on a bad input, where it must fail |
 | `make bench-cb2` | the bench with two window entries, the bottom of the accepted range (its peak run misses 2.0) |
 | `make layout-checks STAGE=...` | scan shift through every chain, flat skew, flat timing and idle power on the databases of a stage |
-| `make signoff` | both revisions, both levels to GDS, then ECO 1 on each routed top, `signoff` at all six configurations, every own check and `make revisions-match` for the 1.0 and the ECO 1 tops (hours; outside CI) |
-| `make release` | `make signoff` with release runs of `signoff`, then `make handoff-eco` for both revisions |
+| `make signoff` | the 1.0 and 900 MHz flows of both revisions, ECO 1 on each routed 1.0 top, `signoff` at all ten configurations with every own check, and `make revisions-match` for every pair, in rounds of four jobs side by side (hours; outside CI) |
+| `make release` | `make signoff` with release runs of `signoff`, then `make handoff-eco` and `make handoff-grade` for both revisions |
+| `make grade-flow`, `make signoff-grade` | the 900 MHz grade of REV in `build/REV_900/` (any flow target takes `GRADE=900`), and its sign-off runs and own checks |
+| `make handoff-grade` | the hand-off views of REV's 900 MHz grade in `build/handoff/REV_900/`, read back |
+| `make flat-timing-placed` | flat setup of both placed levels with ideal clocks (with `GRADE=900` for the grade) |
+| `make stage-slack STAGE=...` | setup slack into R and E1 to E4 of the bank's loop |
 | `make eco-flow` | ECO 1 of REV: patched copy, its synthesis, the logic difference, the ECO stages on the routed 1.0 top, final views, in `build/REV_eco1/` |
 | `make eco-bench`, `make eco-mutants` | sign-off's bench, mutation and coverage checks of the ECO 1 design |
 | `make handoff-eco` | the hand-off views of REV with ECO 1 in `build/handoff/REV_eco1/` |
 | `make handoff` | database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed revision in `build/handoff/REV/` |
-| `make revisions-match` | the same outline, bank places and SRAM places in the routed databases of both revisions |
+| `make revisions-match` | the same outline, bank places and SRAM places in the routed databases of both revisions, and of each 900 MHz revision against the 800 MHz base |
 | `make picture` | the layout picture above |
 | `make picture-routed` | routed pictures of both levels in build/ (copies in runs/) |
 
@@ -101,15 +122,18 @@ for the drop analysis in `signoff/merrick_sau.toml`.
 
 ## Open items
 
-- Thin margins: the bank's setup on the update port into the landing slots (+9.4 ps base, +3.1 ps final),
-  whose cause is in runs/2026-12-20-final-signoff.rst. The top's shift-mode hold on the AXI inputs, thin in
-  1.0 (+3.6 ps base, +1.0 ps final), is repaired to +9.9 ps by ECO 1.
+- Release 1.2 has not been run: a clean `make release` of all ten configurations, the own checks, both
+  revision matches and the hand-off of the ECO 1 and 900 MHz revisions. The grade's figures above are
+  working runs; `runs/signoff.csv` holds their rows, so a release run can compare with them.
+- Thin margins of the 900 MHz grade: the final top's setup from `sp_in_valid` to the stream port's clock
+  enable register (+0.8 ps), the final bank's update port (+2.4 ps), and the top's hold in shift on the AXI
+  inputs (+2.4 ps base, +7.3 ps final), which the grade repairs before routing only.
+- Thin margins of the 800 MHz parts: the bank's setup on the update port (+9.4 ps base, +3.1 ps final),
+  whose cause is in runs/2026-12-20-final-signoff.rst.
 - The top's DRC covers the 36 of 176 windows that the deck samples in each run. Four more draws on the
   final top were clean, but which windows they took is not reported.
 - The Liberty arcs are nominal, so the integration notes ask for hold at the unit's outputs to be timed
   flat (runs/2026-12-20-handoff-readback.rst). The supplies are `pg_pin` groups from ECO 1's hand-off on.
-- The project's flat timing check read shift hold on the AXI inputs at 9.2 and 9.6 ps on the 1.0 tops,
-  where sign-off read 3.6 and 1.0 ps (runs/2026-12-20-eco1.rst).
 - Mutants that survive change clock power only or nothing at the ports (runs/2026-12-20-second-review.rst
-  and runs/2026-12-20-final-signoff.rst); ECO 1 has the same survivors.
+  and runs/2026-12-20-final-signoff.rst); ECO 1 and the 900 MHz grade have the same survivors.
 - The packed format's rounding rules await the customer's approval (doc/integration.rst).
