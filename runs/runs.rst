@@ -187,3 +187,33 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - 1.0 rebuilt byte for byte; ECO +44 and +43 cells
      - 2026-12-21-release-1.1.rst
+   * - Flat timing with sign-off's port references, 1.0 and ECO 1 tops of both revisions
+     - both, flat
+     - check on routed databases
+     - +42.3 base, +35.1 final (1.0)
+     - 0
+     - +3.6 base, +1.0 final (1.0 shift); +9.9 (ECO 1)
+     - not run
+     - not run
+     - no change
+     - 2026-12-21-flat-timing.rst
+   * - 900 MHz grade, attempt 1, both revisions (banks SIGNOFF PASS; tops SIGNOFF FAIL on clock-pin slew at TT, base also on one net's slew)
+     - both
+     - GDS, full sign-off
+     - bank +28.4 and +2.4; top +48.2 and +31.7
+     - 0
+     - bank +7.4 and +12.6; top +7.7 and +5.4
+     - 0
+     - 0 (router 0)
+     - 51.10% and 53.72% at synthesis
+     - 2026-12-21-grade-900.rst
+   * - 900 MHz grade, attempt 2 (top clock tree clusters and leaf splits, slew margin), both revisions (four SIGNOFF PASS, working runs)
+     - both
+     - GDS, full sign-off, hand-off
+     - top +51.4 base, +0.8 final; flat +34.6 and +0.8
+     - 0
+     - top +2.4 base, +7.3 final (shift)
+     - 0
+     - 0 (router 0)
+     - 51.10% and 53.72% at synthesis; SLVT 2.88% and 2.48%
+     - 2026-12-21-grade-900.rst
