@@ -67,7 +67,35 @@ puts $file "nets_rerouted      $rerouted"
 close $file
 
 # Route them on their guides
+# A new cell can cover the only access point of an untouched pin beside it, and the router then
+# stops with DRT-1231 naming that pin. The pin's net is taken up as well and the route run again.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build/eco1_route.violations.rpt -verbose 1
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $build/eco1_route.violations.rpt -verbose 1} message]} {
+    break
+  }
+  if {$round > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "detailed route stopped: $message"
+  }
+  regsub -all {\\} $pin_name {} pin_name
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "detailed route stopped at $pin_name, whose cell is not in the block"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "eco: $pin_name has no access point, its net [$net getName] is routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend touched $net
+  incr rerouted
+}
+set file [open $report w]
+puts $file "cells_added        $added"
+puts $file "cells_resized      $resized"
+puts $file "nets_rerouted      $rerouted"
+close $file
 
 write_db $build/eco1_3_route.odb
