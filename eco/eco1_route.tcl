@@ -70,16 +70,25 @@ close $file
 # A new cell can cover the only access point of an untouched pin beside it, and the router then
 # stops with DRT-1231 naming that pin. The pin's net is taken up as well and the route run again.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The error names no pin, so the router's output is kept in a file and read back.
+set router_log $build/eco1_route.router.log
 for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $build/eco1_route.violations.rpt -verbose 1} message]} {
+  if {![catch {tee -file $router_log {detailed_route -output_drc $build/eco1_route.violations.rpt -verbose 1}} message]} {
     break
   }
-  if {$round > 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  set file [open $router_log]
+  set text [read $file]
+  close $file
+  if {$round > 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
     error "detailed route stopped: $message"
   }
-  regsub -all {\\} $pin_name {} pin_name
   set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    regsub -all {\\} $inst_name {} inst_name
+    set inst [$block findInst $inst_name]
+  }
   if {$inst eq "NULL"} {
     error "detailed route stopped at $pin_name, whose cell is not in the block"
   }
