@@ -1,0 +1,45 @@
+The 800 MHz parts after the grade's settings
+============================================
+
+After the scripts took the grade's settings (the period and thresholds as settings of the constraints and
+flows, the fillers of every flavor, the grade's clock tree and slew settings), the 1.0 flows of both
+revisions and ECO 1 of both were rebuilt from a clean clone of commit 8ae2df4 at the path of the release
+runs, with an empty build folder (``scripts/revisions.sh eco-flow base final``, 05:26 to 07:28).
+
+1.0 databases
+-------------
+
+The DEF and the netlist of both levels of both revisions equal those of the release 1.1 run byte for byte::
+
+    SAME base sau_bank def      SAME base sau_bank v
+    SAME base merrick_sau def   SAME base merrick_sau v
+    SAME final sau_bank def     SAME final sau_bank v
+    SAME final merrick_sau def  SAME final merrick_sau v
+
+The netlists written by synthesis carry the source files' paths, so this comparison holds only for a build
+at the same path as the release runs.
+
+ECO 1, base revision
+--------------------
+
+The base ECO was rebuilt with the logic stage of commit f6a8321, whose sweep of the replaced gates follows
+net names. Its DEF equals that of the working run made with the same stage in the previous session, and
+its netlist differs from that run's only in the place of one wire declaration (``net3032``). Against the
+release 1.1 run, which swept in the order of object addresses, the cells, their masters and their places
+are the same (the COMPONENTS sections are equal), and the routes of some nets differ (1,004 lines of the
+NETS section), because the ECO's nets are made and taken up in another order and the router meets them in
+that order. Cells added 44, resized 0, nets routed again 106, as in release 1.1.
+
+ECO 1, final revision
+---------------------
+
+The final ECO's routing stage stopped in the rebuild::
+
+    [ERROR DRT-1231] Pin u_regs.upd1_count\[9\]$_SDFF_PP0_/SI does not have access point
+    Error: eco1_route.tcl, 71 DRT-1231
+
+With the sweep of f6a8321 a new cell takes a place beside that flop, whose scan input then has no access
+point left for the router. The pin's net was not among those taken up. The routing stage now keeps the
+router's output, and on DRT-1231 takes the named pin's net up as well and routes again (at most five
+rounds). The error message itself names no pin, so the first try at this fix stopped again at the same
+pin; the second reads the pin from the router's output.

@@ -125,6 +125,11 @@ for the drop analysis in `signoff/merrick_sau.toml`.
 - Release 1.2 has not been run: a clean `make release` of all ten configurations, the own checks, both
   revision matches and the hand-off of the ECO 1 and 900 MHz revisions. The grade's figures above are
   working runs; `runs/signoff.csv` holds their rows, so a release run can compare with them.
+- After the grade's settings went into the scripts, a clean rebuild at the release path gave the 1.0 DEFs and
+  netlists of both levels and revisions byte for byte, and the base ECO's DEF equal to the working run made
+  with the sweep of commit f6a8321 (runs/2026-12-21-rebuild-1.0-eco1.rst). The final ECO's routing stopped
+  there with DRT-1231 on a pin beside a new cell; the stage now routes that pin's net again, and its rebuild
+  and the ECO sign-off are recorded in the same file.
 - Thin margins of the 900 MHz grade: the final top's setup from `sp_in_valid` to the stream port's clock
   enable register (+0.8 ps), the final bank's update port (+2.4 ps), and the top's hold in shift on the AXI
   inputs (+2.4 ps base, +7.3 ps final), which the grade repairs before routing only.
