@@ -73,7 +73,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The error names no pin, so the router's output is kept in a file and read back.
 set router_log $build/eco1_route.router.log
 for {set round 1} {1} {incr round} {
-  if {![catch {tee -file $router_log {detailed_route -output_drc $build/eco1_route.violations.rpt -verbose 1}} message]} {
+  set route [list detailed_route -output_drc $build/eco1_route.violations.rpt -verbose 1]
+  if {![catch {tee -file $router_log $route} message]} {
     break
   }
   set file [open $router_log]
