@@ -43,3 +43,29 @@ point left for the router. The pin's net was not among those taken up. The routi
 router's output, and on DRT-1231 takes the named pin's net up as well and routes again (at most five
 rounds). The error message itself names no pin, so the first try at this fix stopped again at the same
 pin; the second reads the pin from the router's output.
+
+The second try took the pin's net up and routed again, and its route completed, but the stage then
+stopped writing the router's marker file::
+
+    [ERROR ODB-0269] Unable to open $build/eco1_route.violations.rpt to write markers
+
+because the router's command reached ``tee`` with its path not yet substituted. The third try passes the
+command with the path in it. Its rebuild of the final ECO was still running when this record was written.
+
+Sign-off in the rebuild
+-----------------------
+
+The sign-off command ran in the rebuilt clone (not as release runs): ``SIGNOFF PASS sau_bank-base: 27
+passed`` and ``SIGNOFF PASS sau_bank-final: 28 passed``. The base ECO top's first run was made before the
+banks' runs and failed only on that order::
+
+    FAIL  levels       0 of 1 items passed
+            fail sau_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       21 of 22 items passed
+            fail power_mw: 1.6218, recorded as 52.717 (within 1.05)
+    SIGNOFF FAIL merrick_sau-base_eco1 (not signed off): 28 passed; failed: levels, record
+
+Without the bank's own run the top counts no bank power, so the power figure fails the record as well. Its
+other figures equal the recorded ones (setup +42.1 ps, hold +9.9 ps, 44 cells added, 6 removed, 0 moved),
+and ``goals`` and ``frozen`` passed. The run was repeated after the banks' runs; its result was not in when
+this record was written.
