@@ -217,3 +217,13 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - 51.10% and 53.72% at synthesis; SLVT 2.88% and 2.48%
      - 2026-12-21-grade-900.rst
+   * - Rebuild of the 1.0 flows and ECO 1 after the grade's settings, clean clone at the release path
+     - both
+     - GDS (1.0), ECO 1 base; final ECO routing retried
+     - as release 1.1 (byte for byte)
+     - 0
+     - as release 1.1
+     - 0
+     - 0 (router 0)
+     - 1.0 DEFs and netlists equal release 1.1's
+     - 2026-12-21-rebuild-1.0-eco1.rst
