@@ -50,7 +50,17 @@ stopped writing the router's marker file::
     [ERROR ODB-0269] Unable to open $build/eco1_route.violations.rpt to write markers
 
 because the router's command reached ``tee`` with its path not yet substituted. The third try passes the
-command with the path in it. Its rebuild of the final ECO was still running when this record was written.
+command with the path in it. It took the pin's net up after the first DRT-1231 and routed again in the
+same session, and the route ended with violations spread over the top::
+
+    eco: u_regs.upd1_count\[9\]$_SDFF_PP0_/SI has no access point, its net _0180_ is routed again
+    eco: 94 router violations, 0 unrouted nets, 0 antenna violations
+        63 Metal Spacing, 18 Lef58EolKeepOut, 10 Short, 3 Lef58SpacingEndOfLine
+
+A second detailed route in the session that the first one stopped starts from its partial wiring, so the
+final ECO is not yet rebuilt clean with the stage of f6a8321. The signed-off final ECO remains release
+1.1's (routed with the earlier sweep). The next step is to run the routing stage again in a fresh session
+from the shift stage's database, with the named pin's net taken up from the start.
 
 Sign-off in the rebuild
 -----------------------
@@ -67,5 +77,8 @@ banks' runs and failed only on that order::
 
 Without the bank's own run the top counts no bank power, so the power figure fails the record as well. Its
 other figures equal the recorded ones (setup +42.1 ps, hold +9.9 ps, 44 cells added, 6 removed, 0 moved),
-and ``goals`` and ``frozen`` passed. The run was repeated after the banks' runs; its result was not in when
-this record was written.
+and ``goals`` and ``frozen`` passed. Repeated after the banks' runs::
+
+    SIGNOFF PASS merrick_sau-base_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+So the base ECO, rebuilt with the stage of f6a8321, signs off. The final ECO's sign-off was not run.
