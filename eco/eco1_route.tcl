@@ -50,6 +50,23 @@ foreach net [$block getNets] {
   }
 }
 
+# Add the nets of pins that an earlier try found without access
+# A new cell can cover the only access point of an untouched pin beside it, and the router then
+# stops with DRT-1231 naming that pin. The stage is then run again from the start, in a fresh
+# session, with that pin's net taken up too (eco1_route.extra_nets, written below).
+set extra_file $build/eco1_route.extra_nets
+if {[file exists $extra_file]} {
+  set file [open $extra_file]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+      puts "eco: net $name is routed again, as an earlier try found one of its pins without access"
+    }
+  }
+  close $file
+}
+
 # Take up the wires of those nets
 set rerouted 0
 foreach net $touched {
@@ -67,45 +84,27 @@ puts $file "nets_rerouted      $rerouted"
 close $file
 
 # Route them on their guides
-# A new cell can cover the only access point of an untouched pin beside it, and the router then
-# stops with DRT-1231 naming that pin. The pin's net is taken up as well and the route run again.
+# The router's error names no pin, so its output is kept in a file and read back.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The error names no pin, so the router's output is kept in a file and read back.
 set router_log $build/eco1_route.router.log
-for {set round 1} {1} {incr round} {
-  set route [list detailed_route -output_drc $build/eco1_route.violations.rpt -verbose 1]
-  if {![catch {tee -file $router_log $route} message]} {
-    break
-  }
+set route [list detailed_route -output_drc $build/eco1_route.violations.rpt -verbose 1]
+if {[catch {tee -file $router_log $route} message]} {
   set file [open $router_log]
   set text [read $file]
   close $file
-  if {$round > 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+  if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
     error "detailed route stopped: $message"
   }
   set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    regsub -all {\\} $inst_name {} inst_name
-    set inst [$block findInst $inst_name]
-  }
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} {
     error "detailed route stopped at $pin_name, whose cell is not in the block"
   }
   set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "eco: $pin_name has no access point, its net [$net getName] is routed again"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend touched $net
-  incr rerouted
+  set file [open $extra_file a]
+  puts $file [$net getName]
+  close $file
+  error "detailed route stopped at $pin_name; net [$net getName] is added for the next try"
 }
-set file [open $report w]
-puts $file "cells_added        $added"
-puts $file "cells_resized      $resized"
-puts $file "nets_rerouted      $rerouted"
-close $file
 
 write_db $build/eco1_3_route.odb

@@ -103,7 +103,21 @@ endef
 
 $(eval $(call eco_stage,eco1_logic,$(ECO_DIR)/eco1_diff.rpt $(ECO_DIR)/1_synth.v,eco1_1_logic.odb))
 $(eval $(call eco_stage,eco1_shift,$(ECO_DIR)/eco1_1_logic.odb,eco1_2_shift.odb))
-$(eval $(call eco_stage,eco1_route,$(ECO_DIR)/eco1_2_shift.odb,eco1_3_route.odb))
+# The routing stage runs again from the start when the router finds a pin without access, with that
+# pin's net taken up too (at most four tries).
+$(ECO_DIR)/stamps/eco1_route.sha256: eco/eco1_route.tcl $(ECO_DIR)/eco1_2_shift.odb $(ECO_START)/6_final.odb \
+    $(ECO_START)/6_final.spef $(ECO_TIMED) eco-content
+	$(eco_stamp)
+
+$(ECO_DIR)/eco1_3_route.odb: $(ECO_DIR)/stamps/eco1_route.sha256
+	@echo "eco: eco1_route"
+	rm -f $(ECO_DIR)/eco1_route.extra_nets
+	for try in 1 2 3 4; do \
+	  $(ECO_OPENROAD) -log $(ECO_DIR)/eco1_route.log eco/eco1_route.tcl && exit 0; \
+	  [ -s $(ECO_DIR)/eco1_route.extra_nets ] || exit 1; \
+	  echo "eco: eco1_route again, try $$((try + 1))"; \
+	done; \
+	exit 1
 $(eval $(call eco_stage,eco1_fill,$(ECO_DIR)/eco1_3_route.odb,5_5_eco.odb))
 
 # Extract, report and write the final views with the 1.0 final stage
