@@ -57,10 +57,18 @@ same session, and the route ended with violations spread over the top::
     eco: 94 router violations, 0 unrouted nets, 0 antenna violations
         63 Metal Spacing, 18 Lef58EolKeepOut, 10 Short, 3 Lef58SpacingEndOfLine
 
-A second detailed route in the session that the first one stopped starts from its partial wiring, so the
-final ECO is not yet rebuilt clean with the stage of f6a8321. The signed-off final ECO remains release
-1.1's (routed with the earlier sweep). The next step is to run the routing stage again in a fresh session
-from the shift stage's database, with the named pin's net taken up from the start.
+A second detailed route in the session that the first one stopped starts from its partial wiring. The
+stage was therefore changed again: on DRT-1231 it writes the named pin's net to a file and stops, and make
+runs it again, in a fresh session from the shift stage's database, with that net taken up from the start
+(at most four tries). In the rebuild the first try stopped at the same pin and the second routed clean::
+
+    eco: eco1_route again, try 2
+    eco: net _0180_ is routed again, as an earlier try found one of its pins without access
+    eco: 43 cells added, 0 resized, 106 nets to route
+    eco: 0 router violations, 0 unrouted nets, 0 antenna violations
+
+Against release 1.1's final ECO the cells, masters and places are the same (equal COMPONENTS sections) and
+the routes of some nets differ. Nets routed again: 106 (105 and the pin's net).
 
 Sign-off in the rebuild
 -----------------------
@@ -81,4 +89,11 @@ and ``goals`` and ``frozen`` passed. Repeated after the banks' runs::
 
     SIGNOFF PASS merrick_sau-base_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-So the base ECO, rebuilt with the stage of f6a8321, signs off. The final ECO's sign-off was not run.
+The final ECO top, after the banks' runs and its clean reroute::
+
+    SIGNOFF PASS merrick_sau-final_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+with ``goals`` (43 cells added, 11 removed, 0 resized, 0 moved, nets rerouted within 179) and ``record``
+(every figure within 2% of release 1.1's) passing. Both ECOs, rebuilt with the stage of f6a8321, sign off.
+The base ECO's two runs (the working run and this rebuild) give the same DEF. The final ECO was run once to
+completion with the current stage.

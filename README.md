@@ -127,9 +127,9 @@ for the drop analysis in `signoff/merrick_sau.toml`.
   working runs; `runs/signoff.csv` holds their rows, so a release run can compare with them.
 - After the grade's settings went into the scripts, a clean rebuild at the release path gave the 1.0 DEFs and
   netlists of both levels and revisions byte for byte, and the base ECO's DEF equal to the working run made
-  with the sweep of commit f6a8321 (runs/2026-12-21-rebuild-1.0-eco1.rst). The base ECO signed off there. The final ECO's
-  routing stopped with DRT-1231 on a pin beside a new cell, and a second route in the same session left 94
-  violations, so the final ECO is not yet rebuilt clean with that sweep; release 1.1's final ECO stands.
+  with the sweep of commit f6a8321 (runs/2026-12-21-rebuild-1.0-eco1.rst). Both ECOs signed off there (not as release runs).
+  The final ECO's routing stopped once with DRT-1231 on a pin beside a new cell; the stage now runs again in
+  a fresh session with that pin's net taken up, which routed clean.
 - Thin margins of the 900 MHz grade: the final top's setup from `sp_in_valid` to the stream port's clock
   enable register (+0.8 ps), the final bank's update port (+2.4 ps), and the top's hold in shift on the AXI
   inputs (+2.4 ps base, +7.3 ps final), which the grade repairs before routing only.
