@@ -219,7 +219,7 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 2026-12-21-grade-900.rst
    * - Rebuild of the 1.0 flows and ECO 1 after the grade's settings, clean clone at the release path
      - both
-     - GDS (1.0), ECO 1 base; final ECO routing retried
+     - GDS (1.0), ECO 1 of both, sign-off of the banks and ECO tops (SIGNOFF PASS, not release runs)
      - as release 1.1 (byte for byte)
      - 0
      - as release 1.1
