@@ -37,6 +37,7 @@ ifeq ($(GRADE),900)
 export CLOCK_PERIOD_PS := 1111
 export SAU_VT := LVT RVT SLVT
 export TOP_GRT_FROM := 4_3_shift
+export TOP_ECO_FROM := 5_4_shift
 export TOP_CLUSTER_DIAMETER := 20
 export TOP_LEAF_REACH := 40
 export TOP_SLEW_MARGIN := 40

@@ -797,10 +797,11 @@ The drain handshake takes about 608 ps inside the 800 MHz base unit, 44 ps of it
 does not get faster. At 44.8% the unit has 573 ps, so the rest of the path must lose about 35 ps.
 
 Hold is repaired at FF in both modes in the grade's own flow, to 15 ps in the bank and 10 ps at the top.
-The top repairs shift hold again on the shift constraints before routing, because in shift the AXI inputs
-are referred to the mean arrival of ``clk``. SLVT makes hold at FF worse, and the bank's hold buffers land
-in its loop region, already at about 75% density, so check their count and the region's density after
-the bank's clock tree stage.
+The top repairs shift hold again on the shift constraints, because in shift the AXI inputs are referred to
+the mean arrival of ``clk``. It does so before routing on estimated wires and once more on the routed top's
+extracted parasitics (stage 5_4_shift), since the AXI inputs lost up to 8 ps of hold once routed. SLVT
+makes hold at FF worse, and the bank's hold buffers land in its loop region, already at about 75% density,
+so check their count and the region's density after the bank's clock tree stage.
 
 Out of scope
 ------------

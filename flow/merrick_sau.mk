@@ -108,7 +108,8 @@ $(eval $(call top_stage,5_1_grt,$(or $(TOP_GRT_FROM),4_2_hold).odb,$(TOP_TIMED) 
 $(eval $(call top_stage,5_2_drt,5_1_grt.odb))
 $(eval $(call top_stage,5_3_fill,5_2_drt.odb,flow/fillers.tcl))
 $(eval $(call top_stage,5_4_rcx,5_3_fill.odb))
-$(eval $(call top_stage,5_5_eco,5_4_rcx.odb,$(TOP_TIMED) flow/fillers.tcl))
+$(eval $(call top_stage,5_4_shift,5_4_rcx.odb,$(TOP_TIMED) flow/fillers.tcl))
+$(eval $(call top_stage,5_5_eco,$(or $(TOP_ECO_FROM),5_4_rcx).odb,$(TOP_TIMED) flow/fillers.tcl))
 $(eval $(call top_stage,6_final,5_5_eco.odb,$(TOP_TIMED) $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/scan_chains.tcl))
 
 # Time the final layout one corner at a time, as sign-off does

@@ -5,7 +5,12 @@
 # faster once the real wires are extracted. This stage repairs them on the routed database.
 set build $::env(TOP_DIR)
 set ::env(TOP_CORNER) fast
-read_db $build/5_4_rcx.odb
+# The 900 MHz grade starts from its routed shift hold stage (TOP_ECO_FROM), the 800 MHz parts from 5_4_rcx.
+set start 5_4_rcx
+if {[info exists ::env(TOP_ECO_FROM)]} {
+  set start $::env(TOP_ECO_FROM)
+}
+read_db $build/$start.odb
 source flow/merrick_sau/corners.tcl
 source flow/fillers.tcl
 set ::clock_tree_built 1
