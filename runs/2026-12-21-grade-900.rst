@@ -224,13 +224,94 @@ hand-off views of both grade revisions were written by ``make handoff-grade`` an
 (``READBACK base_900 PASS``, ``READBACK final_900 PASS``). Report excerpts of the worst paths are in
 ``2026-12-21-grade-900-paths.rst``.
 
+Attempt 3: shift hold on the routed top
+---------------------------------------
+
+In attempt 2, shift hold on the AXI inputs lost up to 8 ps between the shift stage before routing, which
+works on estimated wires, and the extracted layout. Stage 5_4_shift (grade only, ``TOP_ECO_FROM``) repairs
+shift hold again on the routed top with its own extracted parasitics and the shift constraints, with
+``test_mode`` left free, as ECO 1 does. It inserts the buffers and legalizes them alone, and stage 5_5_eco
+then repairs func hold and routes every signal net again. The banks are unchanged. These are working runs
+made after the release 1.2 run had started, so that run does not contain the stage (stage reports
+``5_4_shift.rpt`` and ``5_5_eco.rpt``)::
+
+    base   before shift hold repair: fast setup wns 7668.4 tns 0.0 hold wns -2.7 tns -2.7
+           after shift hold repair: fast setup wns 7668.4 tns 0.0 hold wns 10.0 tns 0.0
+           new cells 62
+    final  before shift hold repair: fast setup wns 7652.0 tns 0.0 hold wns 5.0 tns 0.0
+           after shift hold repair: fast setup wns 7652.0 tns 0.0 hold wns 10.0 tns 0.0
+           new cells 52
+
+Both tops routed with no router violation and signed off::
+
+    SIGNOFF PASS merrick_sau_900-base: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS merrick_sau_900-final: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - Base, attempt 2
+     - Base, attempt 3
+     - Final, attempt 2
+     - Final, attempt 3
+   * - Top setup at SS
+     - +51.4 ps
+     - +51.1 ps
+     - +0.8 ps
+     - +1.6 ps
+   * - Top hold at FF, func / shift
+     - +6.9 / +2.4 ps
+     - +9.6 / +9.6 ps
+     - +9.2 / +7.3 ps
+     - +8.6 / +8.6 ps
+   * - Static drop at the top, VDD / VSS, limit 1.3%
+     - 0.93% / 0.90%
+     - 0.92% / 0.89%
+     - 0.98% / 0.94%
+     - 0.98% / 0.94%
+   * - Workload power (TT)
+     - 57.20 mW
+     - 57.2 mW
+     - 57.87 mW
+     - 57.87 mW
+   * - Flat setup at SS / hold at FF, both modes (``make flat-timing``)
+     - +34.6 / +2.4 ps
+     - +34.6 / +9.6 ps
+     - +0.8 / +7.3 ps
+     - +1.6 / +8.6 ps
+   * - Flat clock spread SS / FF (``make skew``)
+     - 59.4 / 41.4 ps
+     - 59.6 / 41.4 ps
+     - 63.6 / 45.0 ps
+     - 63.5 / 45.0 ps
+   * - Idle standard-cell power / full load
+     - 3.69%
+     - 3.69%
+     - 3.52%
+     - 3.52%
+   * - Flat update path at SS, into the landing slots
+     - +129.9 ps
+     - +134.5 ps
+     - +102.2 ps
+     - +104.4 ps
+   * - SLVT cells, counted flat
+     - 1,486 (2.88%)
+     - 1,486 of 51,639 (2.88%)
+     - 1,379 (2.48%)
+     - 1,379 of 55,704 (2.48%)
+
+The own checks passed on both attempt 3 databases, their bad inputs failing as required. The 800 MHz
+parts do not take the stage: stage 5_5_eco with its changed start, run on the 1.0 base top's 5_4_rcx
+database, wrote a database byte for byte equal to release 1.1's (sha256 a1755130...).
+
 Thin margins and what was not done
 ----------------------------------
 
 - The final top's worst setup path is ``sp_in_valid`` to ``u_stream_port.stream_clock_enable`` at +0.8 ps
   (flat and sign-off agree). The final bank's own setup is +2.4 ps on the update port.
-- Hold at FF is repaired to 10 ps before routing and to 10 ps on the extracted top in func mode only. Shift
-  hold on the AXI inputs ends at +2.4 ps (base) and +7.3 ps (final) after routing, under the 10 ps margin
-  that ECO 1 reached with a repair on the extracted layout in shift; the grade has no such stage yet.
+- In attempts 1 and 2, hold at FF was repaired to 10 ps before routing and to 10 ps on the extracted top
+  in func mode only, and shift hold on the AXI inputs ended at +2.4 ps (base) and +7.3 ps (final).
+  Attempt 3 adds the routed shift stage (above). The release 1.2 run was made without it.
 - The grade was run twice at the top and once at the bank; no run was repeated to show that it repeats.
 - The release run of the grade (``make release``) was not made in this session.

@@ -227,3 +227,13 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - 1.0 DEFs and netlists equal release 1.1's
      - 2026-12-21-rebuild-1.0-eco1.rst
+   * - 900 MHz grade attempt 3: shift hold repaired again on the routed top (stage 5_4_shift)
+     - merrick_sau
+     - GDS, SIGNOFF PASS at both grade tops (working runs), own checks pass
+     - +51.1 base, +1.6 final
+     - 0
+     - +9.6 base, +8.6 final (func and shift)
+     - 0
+     - 0 (router 0)
+     - banks unchanged; 62 and 52 shift hold buffers added
+     - 2026-12-21-grade-900.rst
