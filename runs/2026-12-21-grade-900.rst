@@ -309,9 +309,12 @@ Thin margins and what was not done
 ----------------------------------
 
 - The final top's worst setup path is ``sp_in_valid`` to ``u_stream_port.stream_clock_enable`` at +0.8 ps
-  (flat and sign-off agree). The final bank's own setup is +2.4 ps on the update port.
+  in attempt 2 (flat and sign-off agree), and ``sp_in_valid`` to ``u_stream_port.load_done`` at +1.6 ps in
+  attempt 3. The final bank's own setup is +2.4 ps on the update port.
 - In attempts 1 and 2, hold at FF was repaired to 10 ps before routing and to 10 ps on the extracted top
   in func mode only, and shift hold on the AXI inputs ended at +2.4 ps (base) and +7.3 ps (final).
   Attempt 3 adds the routed shift stage (above). The release 1.2 run was made without it.
-- The grade was run twice at the top and once at the bank; no run was repeated to show that it repeats.
-- The release run of the grade (``make release``) was not made in this session.
+- The release 1.2 run (runs/2026-12-21-release-1.2.rst) rebuilt attempt 2 from a clean checkout: the
+  grade's bank DEFs and hand-off databases and netlists equal the working runs' byte for byte. Attempt 3
+  has been run once, and its hand-off views were written and read back (``READBACK base_900 PASS``,
+  ``READBACK final_900 PASS``); ``make revisions-match`` passed on its tops.

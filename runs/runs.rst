@@ -237,3 +237,13 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - banks unchanged; 62 and 52 shift hold buffers added
      - 2026-12-21-grade-900.rst
+   * - Release 1.2, commit cad482e, clean ``make release`` (218 minutes)
+     - both, ten configurations
+     - GDS, ECO 1, grade; SIGNOFF PASS at all ten as release runs; own checks, revision matches and read-back pass
+     - 1.0 and ECO as release 1.1; grade +28.4 / +51.4 base, +2.4 / +0.8 final (bank / top)
+     - 0
+     - grade top +6.9 / +2.4 base, +9.2 / +7.3 final (func / shift)
+     - 0
+     - 0 (router 0)
+     - 1.0 DEFs and netlists equal release 1.1's; grade equals attempt 2
+     - 2026-12-21-release-1.2.rst

@@ -17,15 +17,22 @@ plan and of the final revision in `doc/design_review.rst` and the notes for chip
 
 ## Status
 
-**900 MHz grade (working runs; release 1.2 not yet run).** Both revisions of the ECO 1 RTL are
-implemented at 1,111 ps in `build/REV_900/` with the 800 MHz outline, pins, pin order, bank places and
-SRAM places. Port delays keep the 800 MHz shares of the period, the bank's update port takes 68% of it,
-SLVT cells enter only through setup repair (2.9% and 2.5% of all cells), and the drop limit is shared
-0.7% in a bank and 1.3% at the top. The working runs gave **SIGNOFF PASS** at `sau_bank_900-base`,
-`sau_bank_900-final`, `merrick_sau_900-base` and `merrick_sau_900-final`, and the own checks, the revision
-match with the 800 MHz base and the hand-off read-back passed (runs/2026-12-21-grade-900.rst). The first
-attempt failed the clock-pin slew limit at the top, which the second fixed in the clock tree stage. A
-`make release` of release 1.2 (all ten configurations from a clean checkout) was not run in this session.
+**Release 1.2 is commit cad482e.** It adds a 900 MHz grade of both revisions, built from the ECO 1 RTL
+by the same scripts (`GRADE=900`) at 1,111 ps in `build/REV_900/`, with the 800 MHz outline, pins, pin
+order, bank places and SRAM places. Port delays keep the 800 MHz shares of the period, the bank's update
+port takes 68% of it, SLVT cells enter only through setup repair (2.9% and 2.5% of all cells), and the drop
+limit is shared 0.7% in a bank and 1.3% at the top. From a clean checkout of it, `make release` gave
+**SIGNOFF PASS** at all ten configurations as release runs: the six of release 1.1 and `sau_bank_900-base`,
+`sau_bank_900-final`, `merrick_sau_900-base` and `merrick_sau_900-final`. The own checks passed on every
+database, both revision matches passed (each grade top against the 800 MHz base too), and the hand-off
+views of the ECO 1 and 900 MHz revisions were written and read back with no failure
+(runs/2026-12-21-release-1.2.rst, 218 minutes). The 1.0 DEFs and netlists equal release 1.1's byte for
+byte, ECO 1 was rebuilt with the gate sweep of commit f6a8321 and equals the earlier rebuild, and the
+grade's databases equal those of its working runs.
+
+After release 1.2, commit 8505c91 adds a second shift hold repair on the routed grade top (stage
+5_4_shift). Its working runs signed off both grade tops with hold at FF of +9.6 ps (base) and +8.6 ps
+(final) in both modes (runs/2026-12-21-grade-900.rst, attempt 3); it has not been through a release run.
 
 **Release 1.1 is commit 027db19.** It adds ECO 1 to both revisions: a `CTRL` write with the reserved mode
 changes no field, and `ID[15:8]` reads 0x11 (base) and 0x12 (final). The ECO is made on each revision's
@@ -38,7 +45,7 @@ configurations as release runs: `sau_bank-base`, `sau_bank-final`, `merrick_sau-
 `merrick_sau-base_eco1` and `merrick_sau-final_eco1`. The own checks passed on the 1.0 and the ECO
 databases, `make revisions-match` passed for both pairs of tops, and the hand-off views of both ECO'd
 revisions were written and read back with no failure (runs/2026-12-21-release-1.1.rst, 181 minutes).
-Commit f6a8321 later makes the ECO's gate sweep repeat exactly; it was not rebuilt through a release run.
+Commit f6a8321 later makes the ECO's gate sweep repeat exactly; release 1.2 rebuilt ECO 1 with it.
 
 **Release 1.0 is commit 440ab6b.** From a clean checkout of it, `make release` built both revisions to
 GDS at both levels from one set of floorplan scripts, with the same outline, pins, bank places and SRAM
@@ -47,7 +54,7 @@ places, and `signoff --release` gave **SIGNOFF PASS** at every level: `sau_bank-
 
 | Target | Limit | Base 1.0 | Base ECO 1 | Final 1.0 | Final ECO 1 | Base 900 MHz | Final 900 MHz | Source |
 |---|---|---|---|---|---| --- | --- |---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps; flat +42.3 ps | top +42.2 ps; flat +42.1 ps | bank +3.1 ps, top +35.1 ps; flat +35.1 ps | top +35.0 ps; flat +35.0 ps | 1.111 ns: bank +28.4 ps, top +51.4 ps; flat +34.6 ps | 1.111 ns: bank +2.4 ps, top +0.8 ps; flat +0.8 ps | sign-off; `make flat-timing` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | bank +9.4 ps, top +42.3 ps; flat +42.3 ps | top +42.1 ps; flat +42.1 ps | bank +3.1 ps, top +35.1 ps; flat +35.1 ps | top +35.0 ps; flat +35.0 ps | 1.111 ns: bank +28.4 ps, top +51.4 ps; flat +34.6 ps | 1.111 ns: bank +2.4 ps, top +0.8 ps; flat +0.8 ps | sign-off; `make flat-timing` |
 | AXI clock, 80 ps uncertainty | 2.5 ns | within the top's figure | within the top's figure | within the top's figure | within the top's figure | 2.222 ns, within the top's figure | 2.222 ns, within the top's figure | sign-off |
 | Hold, 10 ps, SS and FF | met | bank +11.9 ps; top +9.2 ps func, +3.6 ps shift | top +9.9 ps func, +9.9 ps shift | bank +12.3 ps; top +9.6 ps func, +1.0 ps shift | top +9.9 ps func, +9.9 ps shift | bank +7.4 ps; top +6.9 ps func, +2.4 ps shift | bank +12.6 ps; top +9.2 ps func, +7.3 ps shift | sign-off |
 | Sustained updates per cycle, uniform random indices | at least 1.8 | 2.000 | 2.000 | 2.000 (mixed formats) | 2.000 | 2.000 | 2.000 | bench `test=workload` |
@@ -57,7 +64,7 @@ places, and `signoff --release` gave **SIGNOFF PASS** at every level: `sau_bank-
 | Utilization at synthesis | 51% base, at most 56% final | 51.09% | 51.10% | 53.72% | 53.72% | 51.10% | 53.72% | `make utilization` |
 | Outline (die), aspect | at most 17,158 um2, at most 1.5 | 109.188 x 157.14 um, 1.44 | the same | the same | the same | the same | the same | flow/outline.tcl, `make revisions-match` |
 | SLVT share | at most 32% | 0% | 0% | 0% | 0% | 2.88% | 2.48% | `make vt-share` |
-| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF | 60.8 ps, 39.7 ps | 66.0 ps SS, 45.1 ps FF | 65.8 ps, 44.6 ps | 59.4 ps SS, 41.4 ps FF | 63.6 ps SS, 45.0 ps FF | `make skew` |
+| Clock skew, flat over both levels | within 80 ps | 60.8 ps SS, 39.7 ps FF | 60.6 ps, 39.6 ps | 66.0 ps SS, 45.1 ps FF | 65.8 ps, 44.6 ps | 59.4 ps SS, 41.4 ps FF | 63.6 ps SS, 45.0 ps FF | `make skew` |
 | Idle power / full load, standard cells | at most 15% | 3.33% | 3.33% | 3.19% | 3.19% | 3.69% | 3.52% | `make idle-power` |
 | Static IR drop, bank and top shares | 0.8% and 1.2% | 0.54%; 0.85% VDD, 1.05% VSS | top 0.85%, 1.05% | 0.54%; 0.90% VDD, 0.95% VSS | top 0.92%, 0.95% | grade shares 0.7% and 1.3%: 0.58%; 0.93% | 0.58%; 0.98% | sign-off |
 | Router and DRC violations | 0 | 0 at both levels | 0 | 0 at both levels | 0 | 0 | 0 | sign-off (the top's deck samples 36 of 176 windows) |
@@ -65,12 +72,14 @@ places, and `signoff --release` gave **SIGNOFF PASS** at every level: `sau_bank-
 | Coverage, lines and branches | 90% | 100% at both levels | 100% | 100% at both levels | 100% | 100% | 100% | sign-off |
 | Power on the workload, TT | | 52.7 mW | 52.7 mW | 53.3 mW | 53.3 mW | 57.2 mW | 57.9 mW | sign-off |
 
-The 1.0 figures are from the release run at commit 440ab6b, which the release 1.1 run rebuilt byte for
-byte, except the cell counts, which are from the first synthesis of each revision. The ECO 1 figures are
-from the release 1.1 run (runs/2026-12-21-release-1.1.rst); the banks of ECO 1 are the 1.0 banks. The flat
+The 1.0 figures are from the release run at commit 440ab6b, which the release 1.1 and 1.2 runs rebuilt
+byte for byte, except the cell counts, which are from the first synthesis of each revision. The ECO 1 figures are
+from the release 1.2 run (runs/2026-12-21-release-1.2.rst), whose ECO 1 tops were rebuilt with the gate
+sweep of commit f6a8321 (release 1.1 read +42.2 ps and 60.8/39.7 ps on the base ECO); the banks of ECO 1
+are the 1.0 banks. The flat
 figures of all parts are from the corrected flat timing check (runs/2026-12-21-flat-timing.rst). The
-900 MHz figures are from the working runs of the grade's second attempt (runs/2026-12-21-grade-900.rst),
-against the grade's limits: clocks of 1.111 and 2.222 ns, port delays at the 800 MHz shares of the period,
+900 MHz figures are from the release 1.2 run, whose databases equal the working runs of the grade's second
+attempt (runs/2026-12-21-grade-900.rst), against the grade's limits: clocks of 1.111 and 2.222 ns, port delays at the 800 MHz shares of the period,
 and the drop shared 0.7% in a bank and 1.3% at the top. Timing and power through the SRAMs rest on their typical-only view
 and are estimates.
 
@@ -122,17 +131,14 @@ for the drop analysis in `signoff/merrick_sau.toml`.
 
 ## Open items
 
-- Release 1.2 has not been run: a clean `make release` of all ten configurations, the own checks, both
-  revision matches and the hand-off of the ECO 1 and 900 MHz revisions. The grade's figures above are
-  working runs; `runs/signoff.csv` holds their rows, so a release run can compare with them.
-- After the grade's settings went into the scripts, a clean rebuild at the release path gave the 1.0 DEFs and
-  netlists of both levels and revisions byte for byte, and the base ECO's DEF equal to the working run made
-  with the sweep of commit f6a8321 (runs/2026-12-21-rebuild-1.0-eco1.rst). Both ECOs signed off there (not as release runs).
-  The final ECO's routing stopped once with DRT-1231 on a pin beside a new cell; the stage now runs again in
-  a fresh session with that pin's net taken up, which routed clean.
-- Thin margins of the 900 MHz grade: the final top's setup from `sp_in_valid` to the stream port's clock
-  enable register (+0.8 ps), the final bank's update port (+2.4 ps), and the top's hold in shift on the AXI
-  inputs (+2.4 ps base, +7.3 ps final), which the grade repairs before routing only.
+- Stage 5_4_shift of the grade (commit 8505c91) came after release 1.2 and has been run in working runs
+  only. A release run of it is open.
+- The final ECO's routing stops once with DRT-1231 on a pin beside a new cell, in every rebuild so far; the
+  stage then runs again in a fresh session with that pin's net taken up, which routes clean.
+- Thin margins of the 900 MHz grade: the final top's setup from `sp_in_valid` to the stream port's
+  registers (+0.8 ps in release 1.2, +1.6 ps in attempt 3) and the final bank's update port (+2.4 ps).
+  Release 1.2's grade tops hold +2.4 ps (base) and +7.3 ps (final) in shift at FF, under the margin of
+  about 10 ps that ECO 1 reaches; attempt 3 brings them to +9.6 and +8.6 ps.
 - Thin margins of the 800 MHz parts: the bank's setup on the update port (+9.4 ps base, +3.1 ps final),
   whose cause is in runs/2026-12-20-final-signoff.rst.
 - The top's DRC covers the 36 of 176 windows that the deck samples in each run. Four more draws on the
