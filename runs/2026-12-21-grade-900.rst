@@ -315,6 +315,8 @@ Thin margins and what was not done
   in func mode only, and shift hold on the AXI inputs ended at +2.4 ps (base) and +7.3 ps (final).
   Attempt 3 adds the routed shift stage (above). The release 1.2 run was made without it.
 - The release 1.2 run (runs/2026-12-21-release-1.2.rst) rebuilt attempt 2 from a clean checkout: the
-  grade's bank DEFs and hand-off databases and netlists equal the working runs' byte for byte. Attempt 3
-  has been run once, and its hand-off views were written and read back (``READBACK base_900 PASS``,
+  grade's bank DEFs and hand-off databases and netlists equal the working runs' byte for byte. Stages
+  5_4_shift and 5_5_eco of attempt 3 were run a second time from the same routed databases, each in a
+  scratch folder at 8 threads, and wrote databases equal to the first run's byte for byte (sha256) in both
+  revisions. The hand-off views of attempt 3 were written and read back (``READBACK base_900 PASS``,
   ``READBACK final_900 PASS``); ``make revisions-match`` passed on its tops.

@@ -132,7 +132,7 @@ for the drop analysis in `signoff/merrick_sau.toml`.
 ## Open items
 
 - Stage 5_4_shift of the grade (commit 8505c91) came after release 1.2 and has been run in working runs
-  only. A release run of it is open.
+  only, where a second run of it and of stage 5_5_eco gave the same databases. A release run of it is open.
 - The final ECO's routing stops once with DRT-1231 on a pin beside a new cell, in every rebuild so far; the
   stage then runs again in a fresh session with that pin's net taken up, which routes clean.
 - Thin margins of the 900 MHz grade: the final top's setup from `sp_in_valid` to the stream port's
