@@ -4,14 +4,17 @@ REV ?= base
 # Speed grade: empty for the 800 MHz parts, 900 for the 900 MHz grade, which builds in build/REV_900
 GRADE ?=
 export GRADE
-BUILD ?= build/$(REV)$(if $(GRADE),_$(GRADE))
+# Spare base: 1 for the 1.0 RTL with spare cells, which builds in build/REV_spare
+SPARE ?=
+export SPARE
+BUILD ?= build/$(REV)$(if $(GRADE),_$(GRADE))$(if $(SPARE),_spare)
 NUM_CORES ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff-runs
 PYTHON ?= python3
 export TMPDIR := /tmp
 
 .PHONY: handoff-eco eco-flow signoff-eco eco-bench eco-mutants eco-four-state grade-flow signoff-grade handoff-grade
-.PHONY: signoff-runs signoff-eco-runs signoff-grade-runs grade-early
+.PHONY: signoff-runs signoff-eco-runs signoff-grade-runs grade-early spare-early spare-early-steps spare-flow signoff-spare signoff-spare-runs
 .PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed release signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
 
 help:
@@ -24,7 +27,8 @@ help:
 	@echo "make early          signoff --early on both placed levels"
 
 # ECO 1 of the revision, with the patched copy of the sources that the 900 MHz grade also reads
-ECO_REV = $(REV)_eco1
+# On the spare base (SPARE=1) it is the metal-only ECO 1, built in build/REV_spare_eco1.
+ECO_REV = $(REV)$(if $(SPARE),_spare)_eco1
 ECO_BUILD = build/$(ECO_REV)
 ECO_SRC = $(ECO_BUILD)/src
 
@@ -43,6 +47,22 @@ export TOP_LEAF_REACH := 40
 export TOP_SLEW_MARGIN := 40
 else ifneq ($(GRADE),)
 $(error GRADE is empty or 900, not $(GRADE))
+endif
+
+# The spare base
+# It implements the 1.0 RTL at 800 MHz on the 800 MHz floorplan, with spare cells put in after
+# global placement at both levels (flow/spares.tcl). The top repairs hold in scan shift before
+# routing and again on the routed top, so that both modes reach about +10 ps at FF and a metal
+# change needs hold buffers only on the paths that it changes.
+ifeq ($(SPARE),1)
+ifneq ($(GRADE),)
+$(error the spare base is built at 800 MHz only)
+endif
+export SAU_SPARES := 1
+export TOP_GRT_FROM := 4_3_shift
+export TOP_ECO_FROM := 5_4_shift
+else ifneq ($(SPARE),)
+$(error SPARE is empty or 1, not $(SPARE))
 endif
 
 include flow/sau_bank.mk
@@ -90,15 +110,26 @@ top-place-early: bank-views-placed
 # constraints and taps before routing, on both placed levels, with the grade's configurations
 # when GRADE names one
 SIGNOFF_NAME = $(if $(GRADE),_$(GRADE))
+SIGNOFF_REV = $(REV)$(if $(SPARE),_spare)
 early: bank-place top-place-early
-	signoff run signoff/sau_bank$(SIGNOFF_NAME).toml -D rev=$(REV) --early $(BUILD)/sau_bank/3_2_place.odb \
+	signoff run signoff/sau_bank$(SIGNOFF_NAME).toml -D rev=$(SIGNOFF_REV) --early $(BUILD)/sau_bank/3_2_place.odb \
 	  --out $(SIGNOFF_OUT)/sau_bank$(SIGNOFF_NAME)-early
-	signoff run signoff/merrick_sau$(SIGNOFF_NAME).toml -D rev=$(REV) -D bank_views=/placed --early $(BUILD)/merrick_sau/3_2_place.odb \
+	signoff run signoff/merrick_sau$(SIGNOFF_NAME).toml -D rev=$(SIGNOFF_REV) -D bank_views=/placed --early $(BUILD)/merrick_sau/3_2_place.odb \
 	  --out $(SIGNOFF_OUT)/merrick_sau$(SIGNOFF_NAME)-early
 
 # The 900 MHz grade of the final revision through placement, and its early sign-off (CI)
 grade-early:
 	$(if $(filter final,$(REV)),$(MAKE) --no-print-directory early GRADE=900,@echo "grade-early: run for the final revision only")
+
+# The spare base of the base revision through placement and scan stitching, its early sign-off,
+# and the spare check on both stitched levels (CI)
+spare-early:
+	$(if $(filter base,$(REV)),$(MAKE) --no-print-directory spare-early-steps SPARE=1,@echo "spare-early: run for the base revision only")
+
+spare-early-steps: early
+	$(MAKE) --no-print-directory bank-scan
+	$(MAKE) --no-print-directory top-scan BANK_VIEWS=$(PLACED_VIEWS)
+	$(MAKE) --no-print-directory spares STAGE=3_3_scan_stitch
 
 # function checks of the ECO 1 design, on the patched copy of the sources
 eco-bench: eco-src
@@ -112,7 +143,7 @@ eco-four-state: eco-src
 
 # CI: every step runs and is reported, the first failure does not hide the rest
 # The frozen 1.0 design keeps its bench; mutants and coverage run on the ECO 1 design.
-CI_STEPS = bench eco-bench eco-mutants eco-four-state unit bank-place top-place-early early checks checks-bad grade-early
+CI_STEPS = bench eco-bench eco-mutants eco-four-state unit bank-place top-place-early early checks checks-bad grade-early spare-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -174,32 +205,66 @@ signoff-grade-runs:
 	  scripts/run_steps.sh checks layout-checks checks-bad layout-checks-bad || status=1; \
 	exit $$status
 
+# The spare base of one revision: both levels to GDS in build/REV_spare, the sign-off command at
+# each level (the bank first), then the project's own checks and the spare check on its databases
+spare-flow:
+	$(MAKE) --no-print-directory signoff-flow SPARE=1
+
+signoff-spare: spare-flow
+	$(MAKE) --no-print-directory signoff-spare-runs
+
+signoff-spare-runs:
+	status=0; \
+	signoff run signoff/sau_bank.toml -D rev=$(REV)_spare -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merrick_sau.toml -D rev=$(REV)_spare -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	MAKEFLAGS= STAGE=6_final SPARE=1 REV=$(REV) BUILD=build/$(REV)_spare \
+	  scripts/run_steps.sh checks layout-checks spares checks-bad layout-checks-bad spares-bad || status=1; \
+	exit $$status
+
 # Hand-off views of the revision's 900 MHz grade, named REV_900
 handoff-grade:
 	$(MAKE) --no-print-directory handoff REV=$(REV) GRADE=900 HANDOFF_REV=$(REV)_900
 
-# Every configuration in three rounds of four jobs side by side: the 1.0 flows and the grade's flows
-# of both revisions; ECO 1 of both revisions beside the 1.0 sign-off runs; then the sign-off runs of
-# the ECOs and of the grade. The final revision's frozen tables read the base revision's routed
-# databases, each ECO's the 1.0 top that it changes, and the grade's the 1.0 base top. The floorplan
-# match of every pair comes last.
+# Every configuration as a graph of jobs, each one make target for one revision, which make runs up
+# to RELEASE_JOBS at a time as their inputs allow. The spare base and its metal ECO form the longest
+# chain, so they are listed first. The final revision's frozen tables read the base revision's routed
+# databases, each ECO's the top that it changes, and the grade's and the spare base's the 1.0 base
+# top. A top's sign-off reads its bank's report, so the bank's run goes first. The floorplan match
+# of every pair comes last.
+RELEASE_JOBS ?= 6
+REVISIONS = base final
+JOB = scripts/job.sh
+
+define release_jobs
+job-flow-$(1): ; @$$(JOB) signoff-flow $(1)
+job-grade-$(1): ; @$$(JOB) grade-flow $(1)
+job-spare-$(1): ; @$$(JOB) spare-flow $(1)
+job-eco-$(1): job-flow-$(1) ; @$$(JOB) eco-flow $(1)
+job-spare-eco-$(1): job-spare-$(1) ; @$$(JOB) spare-eco-flow $(1)
+job-runs-$(1): job-flow-$(1) job-flow-base ; @$$(JOB) signoff-runs $(1)
+job-eco-runs-$(1): job-eco-$(1) job-runs-$(1) ; @$$(JOB) signoff-eco-runs $(1)
+job-grade-runs-$(1): job-grade-$(1) job-flow-base ; @$$(JOB) signoff-grade-runs $(1)
+job-spare-runs-$(1): job-spare-$(1) job-flow-base ; @$$(JOB) signoff-spare-runs $(1)
+job-spare-eco-runs-$(1): job-spare-eco-$(1) job-spare-runs-$(1) ; @$$(JOB) signoff-spare-eco-runs $(1)
+job-handoff-eco-$(1): job-eco-$(1) ; @$$(JOB) handoff-eco $(1)
+job-handoff-grade-$(1): job-grade-$(1) ; @$$(JOB) handoff-grade $(1)
+job-handoff-spare-eco-$(1): job-spare-eco-$(1) ; @$$(JOB) handoff-spare-eco $(1)
+endef
+$(foreach rev,$(REVISIONS),$(eval $(call release_jobs,$(rev))))
+
+SIGNOFF_JOBS = $(foreach kind,spare-eco-runs eco-runs grade-runs spare-runs runs,$(addprefix job-$(kind)-,$(REVISIONS)))
+HANDOFF_JOBS = $(foreach kind,handoff-spare-eco handoff-eco handoff-grade,$(addprefix job-$(kind)-,$(REVISIONS)))
+
 signoff:
 	status=0; \
-	scripts/side_by_side.sh signoff-flow:base signoff-flow:final grade-flow:base grade-flow:final || status=1; \
-	scripts/side_by_side.sh eco-flow:base eco-flow:final signoff-runs:base signoff-runs:final || status=1; \
-	scripts/side_by_side.sh signoff-eco-runs:base signoff-eco-runs:final signoff-grade-runs:base signoff-grade-runs:final \
-	  || status=1; \
+	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) $(SIGNOFF_JOBS) $(if $(RELEASE),$(HANDOFF_JOBS)) || status=1; \
 	scripts/run_steps.sh revisions-match revisions-match-bad revisions-match-eco || status=1; \
 	exit $$status
 
-# Release: every sign-off run as a release run, then the hand-off views of both ECO'd revisions
-# and of both revisions of the grade
+# Release: every sign-off run as a release run, and the hand-off views of the ECO 1, grade and
+# metal ECO parts of both revisions
 release:
-	status=0; \
-	$(MAKE) --no-print-directory signoff RELEASE=1 || status=1; \
-	scripts/side_by_side.sh handoff-eco:base handoff-eco:final || status=1; \
-	scripts/side_by_side.sh handoff-grade:base handoff-grade:final || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff RELEASE=1
 
 # Hand-off views of the routed revision: database, GDS, LEF, Liberty per corner, netlist, SPEF and
 # SDC per mode, each named by revision so that both sets can sit side by side, then read back. The Liberty views

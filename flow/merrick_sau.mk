@@ -37,7 +37,7 @@ TOP_BANK_SLOW = $(BANK_VIEWS)/sau_bank_slow.lib
 TOP_SOURCES = $(if $(GRADE),$(ECO_SRC)/applied $(ECO_BUILD)/stamps/src.sha256,$(TOP_RTL))
 TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_FLOW)/config.mk constraints/merrick_sau.func.sdc \
   $(TOP_BANK_LEF) $(TOP_BANK_SLOW)
-TOP_SETTINGS = REV=$(REV) DONT_USE=$(TOP_DONT_USE)$(if $(GRADE), GRADE=$(GRADE))
+TOP_SETTINGS = REV=$(REV) DONT_USE=$(TOP_DONT_USE)$(if $(GRADE), GRADE=$(GRADE))$(if $(SPARE), SPARE=$(SPARE))
 
 # Inputs of every timed stage after placement
 TOP_TIMED = $(TOP_FLOW)/corners.tcl flow/thresholds.tcl constraints/merrick_sau.func.sdc constraints/merrick_sau.shift.sdc \
@@ -99,7 +99,7 @@ $(eval $(call top_stage,2_3_macros,2_2_pins.odb,flow/outline.tcl))
 $(eval $(call top_stage,2_4_pdn,2_3_macros.odb))
 $(eval $(call top_stage,2_5_taps,2_4_pdn.odb))
 $(eval $(call top_stage,3_1_scan_swap,2_5_taps.odb))
-$(eval $(call top_stage,3_2_place,3_1_scan_swap.odb,constraints/merrick_sau.func.sdc flow/thresholds.tcl $(TOP_BANK_SLOW)))
+$(eval $(call top_stage,3_2_place,3_1_scan_swap.odb,constraints/merrick_sau.func.sdc flow/thresholds.tcl flow/spares.tcl $(TOP_BANK_SLOW)))
 $(eval $(call top_stage,3_3_scan_stitch,3_2_place.odb,$(TOP_TIMED) $(TOP_FLOW)/scan_chains.tcl))
 $(eval $(call top_stage,4_1_cts,3_3_scan_stitch.odb,$(TOP_TIMED) $(TOP_FLOW)/clock_groups.tcl $(TOP_DIR)/stamps/tree_settings.txt))
 $(eval $(call top_stage,4_2_hold,4_1_cts.odb,$(TOP_TIMED)))

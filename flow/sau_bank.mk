@@ -85,6 +85,9 @@ $(eval $(call bank_stage,5_2_drt,5_1_grt.odb))
 $(eval $(call bank_stage,5_3_fill,5_2_drt.odb))
 $(eval $(call bank_stage,6_final,5_3_fill.odb))
 
+# The placement stage also starts when the spare plan changes
+$(BANK_DIR)/stamps/3_2_place.sha256: flow/spares.tcl
+
 # The fill stage also starts when the filler list changes
 $(BANK_DIR)/stamps/5_3_fill.sha256: flow/fillers.tcl
 

@@ -74,20 +74,25 @@ REVISIONS_ENV = STAGE=$(STAGE) MATCH_TOP_A=build/base/merrick_sau/$(STAGE).odb M
 .PHONY: revisions-match revisions-match-bad revisions-match-eco
 revisions-match revisions-match-bad: STAGE = 6_final
 
-# The 900 MHz grade of each revision against the 800 MHz base revision
+# The 900 MHz grade and the spare base of each revision against the 800 MHz base revision
 revisions-match:
 	$(REVISIONS_ENV) openroad -exit -no_init scripts/compare_revisions.tcl
-	for rev in base final; do \
-	  STAGE=$(STAGE) MATCH_TOP_B=build/$${rev}_900/merrick_sau/$(STAGE).odb MATCH_BANK_B=build/$${rev}_900/sau_bank/$(STAGE).odb \
+	for part in base_900 final_900 base_spare final_spare; do \
+	  STAGE=$(STAGE) MATCH_TOP_B=build/$$part/merrick_sau/$(STAGE).odb MATCH_BANK_B=build/$$part/sau_bank/$(STAGE).odb \
 	    openroad -exit -no_init scripts/compare_revisions.tcl || exit 1; \
 	done
 
-# The same for the two ECO 1 tops, whose banks are the 1.0 banks
+# The same for the two ECO 1 tops, whose banks are the 1.0 banks, and for each metal ECO top, whose
+# banks are the spare banks, against the 800 MHz base revision
 revisions-match-eco: STAGE = 6_final
 revisions-match-eco:
 	STAGE=$(STAGE) MATCH_TOP_A=build/base_eco1/merrick_sau/$(STAGE).odb MATCH_TOP_B=build/final_eco1/merrick_sau/$(STAGE).odb \
 	  MATCH_BANK_A=build/base_eco1/sau_bank/$(STAGE).odb MATCH_BANK_B=build/final_eco1/sau_bank/$(STAGE).odb \
 	  openroad -exit -no_init scripts/compare_revisions.tcl
+	for part in base_spare_eco1 final_spare_eco1; do \
+	  STAGE=$(STAGE) MATCH_TOP_B=build/$$part/merrick_sau/$(STAGE).odb MATCH_BANK_B=build/$$part/sau_bank/$(STAGE).odb \
+	    openroad -exit -no_init scripts/compare_revisions.tcl || exit 1; \
+	done
 
 # Move bank 1 of the final revision's top one site east
 revisions-match-bad:
@@ -166,3 +171,43 @@ idle-power-bad:
 	$(EXPECT_FAIL) '^FAIL +idle standard-cell power' -- \
 	  env $(LAYOUT_ENV) POWER_WORK=$(CHECKS_DIR)/idle-power \
 	  POWER_WINDOWS='load=idle_start_ns:idle_end_ns idle=load_start_ns:load_end_ns' bash scripts/idle_power.sh
+
+# Spare cells of the spare base, both levels
+# The chain item needs the stitched netlist, so it fails at stages before 3_3_scan_stitch.
+SPARES_LEVELS ?= bank top
+SPARES_USED ?=
+SPARES_OPENROAD = openroad -exit -no_init -threads 4
+SPARES_BAD_CLUSTER = loop2
+
+.PHONY: spares spares-bad
+spares spares-bad: STAGE = 6_final
+
+spares:
+	mkdir -p $(CHECKS_DIR)/spares
+	status=0; \
+	for level in $(SPARES_LEVELS); do \
+	  design=$$(if [ $$level = top ]; then echo merrick_sau; else echo sau_bank; fi); \
+	  log=$(CHECKS_DIR)/spares/$$design-$(STAGE).log; \
+	  echo "spares: $$level level at $(STAGE), log $$log"; \
+	  SPARES_DB=$(BUILD)/$$design/$(STAGE).odb SPARES_LEVEL=$$level SPARES_USED=$(SPARES_USED) \
+	    $(SPARES_OPENROAD) scripts/spares.tcl > $$log 2>&1 || status=1; \
+	  cat $$log; \
+	done; \
+	exit $$status
+
+# Take one bank cluster out, closing the chain around its flop
+spares-bad:
+	BAD_CLUSTER=$(SPARES_BAD_CLUSTER) BAD_IN=$(BUILD)/sau_bank/$(STAGE).odb \
+	  BAD_OUT=$(CHECKS_DIR)/bad/sau_bank_no_$(SPARES_BAD_CLUSTER).odb $(SPARES_OPENROAD) scripts/drop_spare_cluster.tcl
+	mkdir -p $(CHECKS_DIR)/spares
+	$(EXPECT_FAIL) '^FAIL +cluster $(SPARES_BAD_CLUSTER): missing' -- \
+	  env SPARES_DB=$(CHECKS_DIR)/bad/sau_bank_no_$(SPARES_BAD_CLUSTER).odb SPARES_LEVEL=bank \
+	  $(SPARES_OPENROAD) scripts/spares.tcl > $(CHECKS_DIR)/spares/sau_bank-bad.log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/spares/sau_bank-bad.log; exit $$status
+
+# Setup budget of a metal fix on the routed top: slack of the top's critical cones at SS and the
+# number of 60 ps spare levels that each can take
+.PHONY: spare-budget
+spare-budget:
+	BUDGET_DB=$(BUILD)/merrick_sau/6_final.odb TOP_DIR=$(abspath $(BUILD))/merrick_sau BANK_VIEWS=$(abspath $(BUILD))/sau_bank \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init scripts/spare_budget.tcl

@@ -11,7 +11,7 @@ set build [setting BUILD build/base]
 set rev [setting REV base]
 
 # An ECO keeps the target of the revision that it changes
-regsub {_eco[0-9]+$} $rev {} rev
+regsub {(_spare)?(_eco[0-9]+)?$} $rev {} rev
 set stage [setting STAGE 3_2_place]
 set top_netlist [setting UTIL_TOP_NETLIST $build/merrick_sau/1_synth.v]
 set bank_netlist [setting UTIL_BANK_NETLIST $build/sau_bank/1_synth.v]
@@ -67,6 +67,19 @@ proc block_areas {block {prefix ""} {skip_prefix ""}} {
     }
   }
   return [dict create cells $cells cell_area $cell_area macros $macros macro_area $macro_area physical $physical]
+}
+
+# Sum the spare cells of a block, which the spare base adds after synthesis
+proc spare_areas {block} {
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr cells
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return [list $cells $area]
 }
 
 proc count_of {list name} {
@@ -151,7 +164,16 @@ if {[catch {
   item [expr {$core_matches ? "PASS" : "FAIL"}] [format "core equals the outline's %.3f x %.3f um" $top_core_width $top_core_height]
 
   # Work out both figures
-  set synth_area [expr {[dict get $all_synth cell_area] + $sram_area}]
+  # Spare cells enter after synthesis, so the synthesis figure counts those of the placed levels.
+  lassign [spare_areas $top_block] top_spares top_spare_area
+  lassign [spare_areas $bank_block] bank_spares bank_spare_area
+  set spare_cells [expr {$top_spares + 4 * $bank_spares}]
+  set spare_area [expr {$top_spare_area + 4 * $bank_spare_area}]
+  if {$spare_cells > 0} {
+    puts [format "spares: top %d cells %.2f um2, bank %d cells %.2f um2, all levels %d cells %.2f um2" \
+      $top_spares $top_spare_area $bank_spares $bank_spare_area $spare_cells $spare_area]
+  }
+  set synth_area [expr {[dict get $all_synth cell_area] + $sram_area + $spare_area}]
   set placed_area [expr {[dict get $top_placed cell_area] + 4 * [dict get $bank_placed cell_area] + $placed_sram_area}]
   set synth_figure [expr {100.0 * $synth_area / $core_area}]
   set placed_figure [expr {100.0 * $placed_area / $core_area}]
@@ -166,7 +188,8 @@ if {[catch {
   } else {
     give_up "unknown revision $rev"
   }
-  item [expr {$pass ? "PASS" : "FAIL"}] [format "synthesis utilization %.2f%% (%.1f um2), target %s" $synth_figure $synth_area $bound]
+  set spare_note [expr {$spare_cells > 0 ? " with $spare_cells spare cells" : ""}]
+  item [expr {$pass ? "PASS" : "FAIL"}] [format "synthesis utilization%s %.2f%% (%.1f um2), target %s" $spare_note $synth_figure $synth_area $bound]
   item INFO [format "placed utilization %.2f%% (%.1f um2), for the record" $placed_figure $placed_area]
   puts "FIGURE utilization_synth_percent [format %.2f $synth_figure]"
   puts "FIGURE utilization_placed_percent [format %.2f $placed_figure]"

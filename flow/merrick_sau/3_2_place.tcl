@@ -41,6 +41,12 @@ repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # enough to route.
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# Put in the spare cells of the spare base (make SPARE=1), which detailed placement legalizes
+if {[info exists ::env(SAU_SPARES)] && $::env(SAU_SPARES) eq "1"} {
+  source flow/spares.tcl
+  insert_spares top
+}
+
 # Free the test controls for electrical repair
 # Case analysis holds scan_en and test_mode constant, and repair_design then leaves their nets
 # unbuffered, although they reach every scan flop and clock gate.

@@ -63,6 +63,12 @@ set density [format %.2f [expr {min($fill + 0.10, 0.90)}]]
 puts "bank: rows [format %.1f%% [expr {100 * $fill}]] full, placement density $density"
 global_placement -timing_driven -routability_driven -density $density
 
+# Put in the spare cells of the spare base (make SPARE=1), which detailed placement legalizes
+if {[info exists ::env(SAU_SPARES)] && $::env(SAU_SPARES) eq "1"} {
+  source flow/spares.tcl
+  insert_spares bank
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
