@@ -15,7 +15,8 @@ export TMPDIR := /tmp
 
 .PHONY: handoff-eco eco-flow signoff-eco eco-bench eco-mutants eco-four-state grade-flow signoff-grade handoff-grade
 .PHONY: signoff-runs signoff-eco-runs signoff-grade-runs grade-early spare-early spare-early-steps spare-flow signoff-spare signoff-spare-runs
-.PHONY: help test ci bench bench-cb2 mutants unit early picture picture-routed release signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
+.PHONY: spare-eco-flow signoff-spare-eco-runs handoff-spare-eco
+.PHONY: help test ci bench bench-cb2 mutants unit early picture picture-bank picture-routed release signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
 
 help:
 	@echo "make test           CI checks: lock, design, bench, mutants, unit benches, bank placement, early sign-off"
@@ -53,7 +54,10 @@ endif
 # It implements the 1.0 RTL at 800 MHz on the 800 MHz floorplan, with spare cells put in after
 # global placement at both levels (flow/spares.tcl). The top repairs hold in scan shift before
 # routing and again on the routed top, so that both modes reach about +10 ps at FF and a metal
-# change needs hold buffers only on the paths that it changes.
+# change needs hold buffers only on the paths that it changes. The spare flops on axi_clk lie
+# down the whole column, far from the AXI registers, and a leaf reaching them all had 80 ps of
+# clock slew at TT, so leaves are split at 40 um as in the grade. The update spine's slew repair
+# keeps the grade's margin too, since one spine buffer came out 2 ps over the limit with 25%.
 ifeq ($(SPARE),1)
 ifneq ($(GRADE),)
 $(error the spare base is built at 800 MHz only)
@@ -61,6 +65,8 @@ endif
 export SAU_SPARES := 1
 export TOP_GRT_FROM := 4_3_shift
 export TOP_ECO_FROM := 5_4_shift
+export TOP_LEAF_REACH := 40
+export TOP_SLEW_MARGIN := 40
 else ifneq ($(SPARE),)
 $(error SPARE is empty or 1, not $(SPARE))
 endif
@@ -157,8 +163,9 @@ test:
 # databases. It takes hours and runs outside CI.
 signoff-flow: bank-final bank-views top-final
 
-# RELEASE=1 makes each sign-off run a release run, in which nothing may be open
-SIGNOFF_FLAGS = $(if $(RELEASE),--release)
+# RELEASE=1 makes each sign-off run a release run, in which nothing may be open, and RECORD=1 writes
+# each run's figures to runs/signoff.csv, which later runs are held to
+SIGNOFF_FLAGS = $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 # The sign-off runs and checks alone are signoff-runs, so that they can run beside another make
 # of the same revision's flow.
@@ -220,6 +227,23 @@ signoff-spare-runs:
 	MAKEFLAGS= STAGE=6_final SPARE=1 REV=$(REV) BUILD=build/$(REV)_spare \
 	  scripts/run_steps.sh checks layout-checks spares checks-bad layout-checks-bad spares-bad || status=1; \
 	exit $$status
+
+# The metal ECO of one revision: ECO 1 made in metal on the routed spare base top, in
+# build/REV_spare_eco1, its sign-off run, the own checks, and the spare check on its top with the
+# spares that it used
+spare-eco-flow:
+	$(MAKE) --no-print-directory eco-flow SPARE=1
+
+signoff-spare-eco-runs:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco-runs SPARE=1 || status=1; \
+	MAKEFLAGS= STAGE=6_final SPARE=1 REV=$(REV) BUILD=build/$(REV)_spare_eco1 SPARES_LEVELS=top \
+	  SPARES_USED=build/$(REV)_spare_eco1/merrick_sau/spares_used.txt scripts/run_steps.sh spares || status=1; \
+	exit $$status
+
+# Hand-off views of the revision's metal ECO part, named REV_spare_eco1
+handoff-spare-eco:
+	$(MAKE) --no-print-directory handoff-eco SPARE=1
 
 # Hand-off views of the revision's 900 MHz grade, named REV_900
 handoff-grade:
@@ -304,12 +328,20 @@ handoff: $(HANDOFF_FLOW) flow/handoff.tcl constraints/merrick_sau.view.sdc scrip
 handoff-eco:
 	$(MAKE) --no-print-directory handoff REV=$(REV) HANDOFF_REV=$(ECO_REV) HANDOFF_BUILD=$(ECO_BUILD) HANDOFF_FLOW=eco-flow
 
-# Floorplan picture of the routed top with the banks' contents. The README shows the final
-# revision's (make picture REV=final), copied to runs/layout-top-final.png.
+# Floorplan picture of the routed top with the banks' contents, spare cells in magenta. The README
+# shows the final revision's (make picture REV=final), copied to runs/layout-top-final.png. MARK_NETS
+# names a file of top nets to draw from driver to loads (a metal ECO's changed nets).
+MARK_NETS ?=
 picture: $(BUILD)/merrick_sau/6_final.odb $(BUILD)/sau_bank/6_final.odb scripts/layout_shapes.tcl scripts/layout_png.py
 	TOP_DB=$(BUILD)/merrick_sau/6_final.odb BANK_DB=$(BUILD)/sau_bank/6_final.odb SHAPES=$(BUILD)/layout-shapes.txt \
-	  openroad -exit -no_init scripts/layout_shapes.tcl
+	  MARK_NETS=$(MARK_NETS) openroad -exit -no_init scripts/layout_shapes.tcl
 	klayout -zz -r scripts/layout_png.py -rd shapes=$(BUILD)/layout-shapes.txt -rd png=$(BUILD)/layout-top-$(REV).png -rd size=360
+
+# The routed bank alone
+picture-bank: $(BUILD)/sau_bank/6_final.odb scripts/layout_shapes.tcl scripts/layout_png.py
+	TOP_DB=none BANK_DB=$(BUILD)/sau_bank/6_final.odb SHAPES=$(BUILD)/layout-bank-shapes.txt \
+	  openroad -exit -no_init scripts/layout_shapes.tcl
+	klayout -zz -r scripts/layout_png.py -rd shapes=$(BUILD)/layout-bank-shapes.txt -rd png=$(BUILD)/layout-bank-$(REV).png -rd size=480
 
 # Supply feed points of the top for sign-off's drop analysis, from the top's grid; copy the printed
 # lines into the [power] table of signoff/merrick_sau.toml when the grid changes

@@ -39,6 +39,26 @@ merrick_sau-base_eco1,setup_slack_ns,0.042083
 merrick_sau-base_eco1,synth_cells,5287
 merrick_sau-base_eco1,timed_endpoints,11240
 merrick_sau-base_eco1,wire_length_um,77432.3
+merrick_sau-base_spare,bench_drain_cycles,256
+merrick_sau-base_spare,bench_idle_end_ns,7798.75
+merrick_sau-base_spare,bench_idle_start_ns,5298.75
+merrick_sau-base_spare,bench_load_end_ns,5218.12
+merrick_sau-base_spare,bench_load_start_ns,216.875
+merrick_sau-base_spare,bench_peak_updates_per_cycle,2
+merrick_sau-base_spare,bench_sustained_updates_per_cycle,2
+merrick_sau-base_spare,cell_area_um2,1370.3
+merrick_sau-base_spare,core_area_um2,16587.2
+merrick_sau-base_spare,die_area_um2,17157.8
+merrick_sau-base_spare,excepted_endpoints,12
+merrick_sau-base_spare,exceptions,6
+merrick_sau-base_spare,hold_slack_ns,0.008549
+merrick_sau-base_spare,max_delays_ns,11.25
+merrick_sau-base_spare,period_ns,1.25
+merrick_sau-base_spare,power_mw,52.757
+merrick_sau-base_spare,setup_slack_ns,0.024051
+merrick_sau-base_spare,synth_cells,5222
+merrick_sau-base_spare,timed_endpoints,11260
+merrick_sau-base_spare,wire_length_um,78742.8
 merrick_sau-final,bench_drain_cycles,256
 merrick_sau-final,bench_idle_end_ns,7807.5
 merrick_sau-final,bench_idle_start_ns,5307.5
@@ -79,6 +99,26 @@ merrick_sau-final_eco1,setup_slack_ns,0.03504
 merrick_sau-final_eco1,synth_cells,5310
 merrick_sau-final_eco1,timed_endpoints,11280
 merrick_sau-final_eco1,wire_length_um,78845.2
+merrick_sau-final_spare,bench_drain_cycles,256
+merrick_sau-final_spare,bench_idle_end_ns,7807.5
+merrick_sau-final_spare,bench_idle_start_ns,5307.5
+merrick_sau-final_spare,bench_load_end_ns,5226.88
+merrick_sau-final_spare,bench_load_start_ns,225.625
+merrick_sau-final_spare,bench_peak_updates_per_cycle,2
+merrick_sau-final_spare,bench_sustained_updates_per_cycle,2
+merrick_sau-final_spare,cell_area_um2,1390.28
+merrick_sau-final_spare,core_area_um2,16587.2
+merrick_sau-final_spare,die_area_um2,17157.8
+merrick_sau-final_spare,excepted_endpoints,12
+merrick_sau-final_spare,exceptions,6
+merrick_sau-final_spare,hold_slack_ns,0.008458
+merrick_sau-final_spare,max_delays_ns,11.25
+merrick_sau-final_spare,period_ns,1.25
+merrick_sau-final_spare,power_mw,53.4372
+merrick_sau-final_spare,setup_slack_ns,0.041342
+merrick_sau-final_spare,synth_cells,5280
+merrick_sau-final_spare,timed_endpoints,11300
+merrick_sau-final_spare,wire_length_um,81696.6
 merrick_sau_900-base,bench_drain_cycles,256
 merrick_sau_900-base,bench_idle_end_ns,6937.77
 merrick_sau_900-base,bench_idle_start_ns,4713.77
@@ -138,6 +178,25 @@ sau_bank-base,setup_slack_ns,0.009449
 sau_bank-base,synth_cells,9931
 sau_bank-base,timed_endpoints,6832
 sau_bank-base,wire_length_um,63897.5
+sau_bank-base_spare,bench_drain_cycles,256
+sau_bank-base_spare,bench_idle_end_ns,7798.75
+sau_bank-base_spare,bench_idle_start_ns,5298.75
+sau_bank-base_spare,bench_load_end_ns,5218.12
+sau_bank-base_spare,bench_load_start_ns,216.875
+sau_bank-base_spare,bench_peak_updates_per_cycle,2
+sau_bank-base_spare,bench_sustained_updates_per_cycle,2
+sau_bank-base_spare,cell_area_um2,1527.85
+sau_bank-base_spare,core_area_um2,2983.94
+sau_bank-base_spare,die_area_um2,3244.17
+sau_bank-base_spare,excepted_endpoints,0
+sau_bank-base_spare,exceptions,2
+sau_bank-base_spare,hold_slack_ns,0.009271
+sau_bank-base_spare,period_ns,1.25
+sau_bank-base_spare,power_mw,12.7669
+sau_bank-base_spare,setup_slack_ns,0.014633
+sau_bank-base_spare,synth_cells,9931
+sau_bank-base_spare,timed_endpoints,6844
+sau_bank-base_spare,wire_length_um,63835.3
 sau_bank-final,bench_drain_cycles,256
 sau_bank-final,bench_idle_end_ns,7807.5
 sau_bank-final,bench_idle_start_ns,5307.5
@@ -157,6 +216,25 @@ sau_bank-final,setup_slack_ns,0.003141
 sau_bank-final,synth_cells,10843
 sau_bank-final,timed_endpoints,7040
 sau_bank-final,wire_length_um,68720.9
+sau_bank-final_spare,bench_drain_cycles,256
+sau_bank-final_spare,bench_idle_end_ns,7807.5
+sau_bank-final_spare,bench_idle_start_ns,5307.5
+sau_bank-final_spare,bench_load_end_ns,5226.88
+sau_bank-final_spare,bench_load_start_ns,225.625
+sau_bank-final_spare,bench_peak_updates_per_cycle,2
+sau_bank-final_spare,bench_sustained_updates_per_cycle,2
+sau_bank-final_spare,cell_area_um2,1668.39
+sau_bank-final_spare,core_area_um2,2983.94
+sau_bank-final_spare,die_area_um2,3244.17
+sau_bank-final_spare,excepted_endpoints,0
+sau_bank-final_spare,exceptions,2
+sau_bank-final_spare,hold_slack_ns,0.013119
+sau_bank-final_spare,period_ns,1.25
+sau_bank-final_spare,power_mw,12.9279
+sau_bank-final_spare,setup_slack_ns,0.001752
+sau_bank-final_spare,synth_cells,10843
+sau_bank-final_spare,timed_endpoints,7052
+sau_bank-final_spare,wire_length_um,68678.7
 sau_bank_900-base,bench_drain_cycles,256
 sau_bank_900-base,bench_idle_end_ns,6937.77
 sau_bank_900-base,bench_idle_start_ns,4713.77

@@ -73,7 +73,7 @@ if {$kind eq "core"} {
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem flavor]} continue
-    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} continue
     incr index
     if {$index % 5 >= 2} continue
     set master [$db findMaster ${stem}SL]

@@ -5,12 +5,15 @@ import pya
 
 size = int(globals().get("size", "600"))
 colors = {
+    "cluster": "#e000e0",
+    "spare": "#e000e0",
     "die": "#000000",
     "bank": "#14326b",
     "sram": "#d94f1e",
     "bank_cell": "#7fa6e0",
     "top_cell": "#3a9c3a",
     "pin": "#c00000",
+    "marked_net": "#000000",
 }
 
 # Read the shapes
@@ -26,7 +29,14 @@ with open(shapes) as handle:
     for line in handle:
         fields = line.split()
         box = [int(float(value) * scale) for value in fields[1:5]]
-        top.shapes(layers[fields[0]]).insert(pya.Box(*box))
+        if fields[0] == "cluster":
+            corners = [pya.Point(box[0], box[1]), pya.Point(box[2], box[1]), pya.Point(box[2], box[3]), pya.Point(box[0], box[3]), pya.Point(box[0], box[1])]
+            top.shapes(layers["cluster"]).insert(pya.Path(corners, 1000))
+        elif fields[0] == "marked_net":
+            points = [pya.Point(box[0], box[1]), pya.Point(box[2], box[1]), pya.Point(box[2], box[3])]
+            top.shapes(layers["marked_net"]).insert(pya.Path(points, 300))
+        else:
+            top.shapes(layers[fields[0]]).insert(pya.Box(*box))
 print(f"read {shapes}")
 
 # Draw bank cells and top cells filled, the rest as outlines
@@ -43,8 +53,8 @@ for kind, color in reversed(list(colors.items())):
     properties.source_cellview = index
     properties.fill_color = int(color[1:], 16)
     properties.frame_color = int(color[1:], 16)
-    properties.dither_pattern = 0 if kind in ("bank_cell", "top_cell", "sram", "pin") else 1
-    properties.width = 2 if kind in ("die", "bank") else 1
+    properties.dither_pattern = 0 if kind in ("bank_cell", "top_cell", "sram", "pin", "spare", "cluster", "marked_net") else 1
+    properties.width = 2 if kind in ("die", "bank", "cluster") else 1
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
 view.max_hier()
