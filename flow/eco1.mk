@@ -44,10 +44,10 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/stamps/src.sha256
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
-# The 1.0 banks, unchanged
+# The 1.0 banks, unchanged (the spare base's own banks on the spare base)
 $(ECO_BUILD)/sau_bank:
 	mkdir -p $(ECO_BUILD)
-	ln -sfn ../$(REV)/sau_bank $@
+	ln -sfn ../$(REV)$(if $(SPARE),_spare)/sau_bank $@
 
 # Synthesize the patched copy with the 1.0 settings and the 1.0 bank views
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -101,6 +101,7 @@ $(ECO_DIR)/$(3): $(ECO_DIR)/stamps/$(1).sha256
 	$(ECO_OPENROAD) -log $(ECO_DIR)/$(1).log eco/$(1).tcl
 endef
 
+ifeq ($(SPARE),)
 $(eval $(call eco_stage,eco1_logic,$(ECO_DIR)/eco1_diff.rpt $(ECO_DIR)/1_synth.v,eco1_1_logic.odb))
 $(eval $(call eco_stage,eco1_shift,$(ECO_DIR)/eco1_1_logic.odb,eco1_2_shift.odb))
 # The routing stage runs again from the start when the router finds a pin without access, with that
@@ -119,6 +120,86 @@ $(ECO_DIR)/eco1_3_route.odb: $(ECO_DIR)/stamps/eco1_route.sha256
 	done; \
 	exit 1
 $(eval $(call eco_stage,eco1_fill,$(ECO_DIR)/eco1_3_route.odb,5_5_eco.odb))
+else
+# The metal-only stages on the routed spare base top
+# The new logic is mapped onto the spare kinds and bound to spare gates, hold is repaired with
+# spare delay cells and buffers on the routed change, and the changed nets are routed on M2 to M4
+# with every other wire held. No cell is added, removed, moved or resized.
+SPARE_KINDS = INVx1 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2xp5 XNOR2xp5
+SPARE_LIBERTY = $(ECO_DIR)/spare_kinds.lib
+SPARE_ROUTE = eco/spare_route.tcl eco/spare_scratch.tcl eco/spare_wires.tcl $(TOP_BANK_LEF)
+
+$(SPARE_LIBERTY): eco/spare_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/spare_liberty.py --kit $(TOP_PLATFORM)/lib/NLDM --out $@ $(addsuffix _ASAP7_75t_L,$(SPARE_KINDS))
+
+$(eval $(call eco_stage,spare_logic,$(ECO_DIR)/eco1_diff.rpt $(ECO_DIR)/1_synth.v $(SPARE_LIBERTY) eco/spare_map.tcl eco/spare_cells.tcl eco/spare_wires.tcl,spare_1_logic.odb))
+
+# Route the change, repair hold in both modes on its extracted wires, and route the repair
+# Each routing stage compares the pins of every net with the last routed layout (the third argument).
+define spare_route
+$(ECO_DIR)/stamps/$(2).sha256: $(SPARE_ROUTE) $(ECO_DIR)/$(1).odb $(3) eco-content
+	$$(eco_stamp)
+
+$(ECO_DIR)/$(2).odb: $(ECO_DIR)/stamps/$(2).sha256
+	@echo "eco: spare_route to $(2)"
+	SPARE_FROM=$(1) SPARE_TO=$(2) SPARE_BASE=$(3) $(ECO_OPENROAD) -log $(ECO_DIR)/$(2).log eco/spare_route.tcl
+endef
+
+# Both modes are repaired on the parasitics of the routed change; the repair's own nets have none
+# until the last routing stage.
+define spare_hold
+$(ECO_DIR)/stamps/$(3).sha256: eco/spare_hold.tcl eco/spare_sdc.tcl eco/spare_cells.tcl eco/spare_wires.tcl $(ECO_DIR)/$(2).odb \
+    $(ECO_DIR)/spare_2_route.spef $(ECO_DIR)/timing/start_$(1)_fast.rpt $(ECO_START)/6_final.odb $(ECO_TIMED) eco-content
+	$$(eco_stamp)
+
+$(ECO_DIR)/$(3).odb: $(ECO_DIR)/stamps/$(3).sha256
+	@echo "eco: spare_hold in $(1)"
+	SPARE_MODE=$(1) SPARE_FROM=$(2) SPARE_TO=$(3) SPARE_SPEF=spare_2_route $(ECO_OPENROAD) -log $(ECO_DIR)/$(3).log eco/spare_hold.tcl
+endef
+
+$(eval $(call spare_route,spare_1_logic,spare_2_route,$(ECO_START)/6_final.odb))
+
+$(ECO_DIR)/spare_2_route.spef: $(ECO_DIR)/spare_2_route.odb eco/spare_rcx.tcl
+	@echo "eco: extract the routed change"
+	RCX_DB=$< RCX_SPEF=$@ $(ECO_OPENROAD) -log $(ECO_DIR)/spare_rcx.log eco/spare_rcx.tcl
+
+$(eval $(call spare_hold,func,spare_2_route,spare_3_func))
+$(eval $(call spare_hold,shift,spare_3_func,spare_4_shift))
+$(eval $(call spare_route,spare_4_shift,5_5_eco,$(ECO_DIR)/spare_2_route.odb))
+
+# Time the start and the result: hold at FF in both modes, setup at SS
+# The hold stages read the start's slack at each endpoint from the FF reports.
+SPARE_CHECKS = func_fast shift_fast func_slow
+SPARE_TIMING = eco/spare_timing.tcl eco/spare_sdc.tcl $(ECO_TIMED)
+$(ECO_DIR)/timing/start_%.rpt: $(ECO_START)/6_final.odb $(ECO_START)/6_final.spef $(SPARE_TIMING)
+	@mkdir -p $(@D)
+	TIMING_DB=$(ECO_START)/6_final.odb TIMING_SPEF=$(ECO_START)/6_final.spef TIMING_MODE=$(word 1,$(subst _, ,$*)) \
+	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_REPORT=$@ $(ECO_OPENROAD) -log $(@:.rpt=.log) eco/spare_timing.tcl
+
+$(ECO_DIR)/timing/result_%.rpt: $(ECO_DIR)/6_final.odb $(SPARE_TIMING)
+	@mkdir -p $(@D)
+	TIMING_DB=$(ECO_DIR)/6_final.odb TIMING_SPEF=$(ECO_DIR)/6_final.spef TIMING_MODE=$(word 1,$(subst _, ,$*)) \
+	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_REPORT=$@ $(ECO_OPENROAD) -log $(@:.rpt=.log) eco/spare_timing.tcl
+
+eco-reports: $(ECO_DIR)/spare_timing.rpt
+$(ECO_DIR)/spare_timing.rpt: $(foreach side,start result,$(foreach check,$(SPARE_CHECKS),$(ECO_DIR)/timing/$(side)_$(check).rpt))
+	for check in $(SPARE_CHECKS); do \
+	  for side in start result; do echo "$$side $$(head -1 $(ECO_DIR)/timing/$${side}_$$check.rpt)"; done; \
+	done > $@
+
+# Compare the result with the start: cells, wires and vias on each layer, and the spares used
+.PHONY: eco-compare
+eco-compare: $(ECO_DIR)/spare_compare.rpt
+eco-reports: $(ECO_DIR)/spare_compare.rpt
+
+$(ECO_DIR)/spare_compare.rpt: $(ECO_DIR)/6_final.odb $(ECO_START)/6_final.odb eco/spare_compare.tcl eco/spare_wires.tcl
+	@echo "eco: compare with the spare base"
+	COMPARE_START=$(ECO_START)/6_final.odb COMPARE_RESULT=$(ECO_DIR)/6_final.odb COMPARE_REPORT=$@.new \
+	  COMPARE_USED=$(ECO_DIR)/spares_used.txt COMPARE_HELD="M5 M6 M7 M8 M9 V4 V5 V6 V7 V8" \
+	  openroad -exit -no_init -threads 1 -log $(ECO_DIR)/spare_compare.log eco/spare_compare.tcl
+	mv $@.new $@
+endif
 
 # Extract, report and write the final views with the 1.0 final stage
 $(ECO_DIR)/stamps/6_final.sha256: $(TOP_FLOW)/6_final.tcl $(ECO_DIR)/5_5_eco.odb $(ECO_TIMED) \

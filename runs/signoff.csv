@@ -106,19 +106,19 @@ merrick_sau-final_spare,bench_load_end_ns,5226.88
 merrick_sau-final_spare,bench_load_start_ns,225.625
 merrick_sau-final_spare,bench_peak_updates_per_cycle,2
 merrick_sau-final_spare,bench_sustained_updates_per_cycle,2
-merrick_sau-final_spare,cell_area_um2,1390.28
+merrick_sau-final_spare,cell_area_um2,1391.43
 merrick_sau-final_spare,core_area_um2,16587.2
 merrick_sau-final_spare,die_area_um2,17157.8
 merrick_sau-final_spare,excepted_endpoints,12
 merrick_sau-final_spare,exceptions,6
-merrick_sau-final_spare,hold_slack_ns,0.008458
+merrick_sau-final_spare,hold_slack_ns,0.009583
 merrick_sau-final_spare,max_delays_ns,11.25
 merrick_sau-final_spare,period_ns,1.25
-merrick_sau-final_spare,power_mw,53.4372
-merrick_sau-final_spare,setup_slack_ns,0.041342
+merrick_sau-final_spare,power_mw,53.4524
+merrick_sau-final_spare,setup_slack_ns,0.020905
 merrick_sau-final_spare,synth_cells,5280
 merrick_sau-final_spare,timed_endpoints,11300
-merrick_sau-final_spare,wire_length_um,81696.6
+merrick_sau-final_spare,wire_length_um,80540.6
 merrick_sau_900-base,bench_drain_cycles,256
 merrick_sau_900-base,bench_idle_end_ns,6937.77
 merrick_sau_900-base,bench_idle_start_ns,4713.77

@@ -1,0 +1,89 @@
+{
+  "top": "merrick_sau",
+  "files": [
+    "rtl/sau_pkg.sv",
+    "rtl/sau_lzc.sv",
+    "rtl/sau_fpadd.sv",
+    "rtl/sau_hazard.sv",
+    "rtl/sau_bank_front.sv",
+    "rtl/sau_bank_store.sv",
+    "rtl/sau_sram_128x64.sv",
+    "rtl/sau_bank.sv",
+    "rtl/sau_clock_gate.sv",
+    "rtl/sau_reset_sync.sv",
+    "rtl/sau_clock_reset.sv",
+    "rtl/sau_lane_in.sv",
+    "rtl/sau_xbar.sv",
+    "rtl/sau_stream_port.sv",
+    "build/base_spare_eco1/src/rtl/sau_regs.sv",
+    "rtl/merrick_sau.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "merrick_sau_tb",
+    "files": [
+      "model/fakeregfile_128x64.v",
+      "build/base_spare_eco1/src/tb/merrick_sau_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=peak +seed=2",
+      "+test=drain +seed=3",
+      "+test=order +seed=4",
+      "+test=hotword +seed=5",
+      "+test=modes +seed=6",
+      "+test=resets +seed=7",
+      "+test=fp +seed=8",
+      "+test=axi +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=formats +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sau_ref.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "sau_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/merrick_sau/config.mk",
+    "sdc": [
+      "constraints/merrick_sau.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A 64-bit Stream Processor Architecture for Scientific Applications"
+    ]
+  }
+}
