@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 .PHONY: handoff-eco eco-flow signoff-eco eco-bench eco-mutants eco-four-state grade-flow signoff-grade handoff-grade
 .PHONY: signoff-runs signoff-eco-runs signoff-grade-runs grade-early spare-early spare-early-steps spare-flow signoff-spare signoff-spare-runs
-.PHONY: spare-eco-flow signoff-spare-eco-runs handoff-spare-eco
+.PHONY: spare-eco-flow signoff-spare-eco-runs handoff-spare-eco picture-spare-eco
 .PHONY: help test ci bench bench-cb2 mutants unit early picture picture-bank picture-routed release signoff signoff-flow signoff-revision bank-views-placed top-place-early handoff bump-points
 
 help:
@@ -336,6 +336,12 @@ picture: $(BUILD)/merrick_sau/6_final.odb $(BUILD)/sau_bank/6_final.odb scripts/
 	TOP_DB=$(BUILD)/merrick_sau/6_final.odb BANK_DB=$(BUILD)/sau_bank/6_final.odb SHAPES=$(BUILD)/layout-shapes.txt \
 	  MARK_NETS=$(MARK_NETS) openroad -exit -no_init scripts/layout_shapes.tcl
 	klayout -zz -r scripts/layout_png.py -rd shapes=$(BUILD)/layout-shapes.txt -rd png=$(BUILD)/layout-top-$(REV).png -rd size=360
+
+# The metal ECO top of REV with the nets that its routing stages routed
+picture-spare-eco:
+	cat build/$(REV)_spare_eco1/merrick_sau/*.scratch.nets | sort -u > build/$(REV)_spare_eco1/marked_nets.txt
+	$(MAKE) --no-print-directory picture BUILD=build/$(REV)_spare_eco1 REV=$(REV)_spare_eco1 \
+	  MARK_NETS=build/$(REV)_spare_eco1/marked_nets.txt
 
 # The routed bank alone
 picture-bank: $(BUILD)/sau_bank/6_final.odb scripts/layout_shapes.tcl scripts/layout_png.py

@@ -417,3 +417,65 @@ and at mode changes (R9-1 to R9-5). The figures under "Covered by" are from the 
      - The grade's sign-off and flat timing report every path group, ``axi_clk`` included, and setup
        repair works on whatever misses.
      - Sign-off of the grade tops reports ``axi_clk`` with the other groups; the grade tops' ``axi_clk`` paths had +534.8 and +521.0 ps at placement
+
+Spare cells and metal-only ECO review
+-------------------------------------
+
+The plan's section on spare cells and the metal-only ECO was reviewed by a reviewer who had no part in it,
+with the requirements, the whole plan, the ECO 1 record and the sign-off command's notes on frozen layers.
+The reviewer hunted faults against the budgets and limits and reported S-1 to S-5. The figures under
+"Covered by" are from the runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1, spare flops at the top on a clock that a fix cannot use
+     - About 1,844 of the top's 2,185 clock pins (84%) sit behind their own clock gates (drain FIFO
+       entries, load register, lane slots), spread over the column. A spare flop that takes the clock of
+       its region joins a leaf that ticks only when that entry is written, and moving its clock pin later
+       is new clock routing on M4 to M7, in the masks to be held. ECO 1's registers are on ``axi_clk``.
+     - high
+     - Spare flops are connected when they are placed: at the top one per cluster on the ungated core
+       clock and one on ``axi_clk``, in a bank one per cluster on the bank's clock.
+     - ``make spares`` on the routed spare base tops: each cluster's ``sdfh_0`` traces to the ``clk`` pin through the trunk, ungated, and each ``sdfh_1`` to the AXI clock gate. Flat skew 63.7 and 62.7 ps at SS, idle power 3.52% and 3.45% of full load (base and final, runs/2026-12-21-spare-base.rst)
+   * - S-2, spare flops fail the scan checks in either order
+     - With every spare input tied, a spare flop made after stitching is missing from the chains, which
+       the floorplan and scan check requires to cover every scan flop. One made before stitching puts a
+       flop with its scan enable tied low into a chain, and scan shift breaks.
+     - medium
+     - Spare flops are stitched like every other flop, with scan enable, scan in and scan out on the
+       chain and only D tied. A metal ECO connects D alone.
+     - ``make scan-shift`` through all eight chains of the spare base, 8,581 (base) and 8,795 (final) flops with the spare flops; the floorplan and scan check, every scan flop on one chain; the same checks on the metal ECO tops (runs/2026-12-21-metal-eco.rst)
+   * - S-3, a 25 um reach does not hold as a straight distance
+     - The top column is about 23 by 155 um, and 2% of its cells in four clusters gives two or three gates
+       of each kind a cluster, so ECO 1's 17 or 22 cells need a second cluster about 40 um away. In a bank,
+       SRAM 0 blocks M1 to M4 over 8.4 by 33.6 um, so a cluster 24.7 um from a register east of it
+       reaches it only round the SRAM's end, about 59 um of M2 to M4.
+     - medium
+     - Reach is the M1 to M4 route length with the SRAMs as walls. The bank's front strip and loop region
+       have clusters of their own, the loop region at the finer pitch, and top clusters hold about 30
+       cells each.
+     - ``make spares``: worst reach 23.22 and 23.49 um at the top and 18.90 and 18.36 um in the bank (base and final); with cluster loop2 taken out, 31.32 um and ``FAIL  cluster loop2: missing`` (runs/2026-12-21-spare-base.rst)
+   * - S-4, no setup budget for a level of spare logic
+     - A spare NAND2 at SS driving 25 um of M2 and M3 takes about 60 ps, against about 20 ps for a placed
+       gate, and 115 ps at 59 um. One spare level fails the bank's update port (+3.1 ps final), the top's
+       flat update path (+19.3 ps) and the final top's drain handshake (+35.1 ps). The final bank's E4
+       (about +130 ps at sign-off) takes two levels.
+     - medium
+     - The plan states a budget of about 60 ps for each spare level, and the specification gives for each
+       critical path how many levels a metal fix can add. Cones with less slack need new base layers.
+     - The table of spare levels in the specification (Spare cells and metal-only changes), from the spare base's sign-off: the final bank's update port +1.8 ps and E4 +161.2 ps (two levels)
+   * - S-5, ECO 1 adds no flop, so the rehearsal proves less than the plan claimed
+     - The ECO 1 patch changes only combinational terms (``bad_mode_request`` exists in 1.0), and the ECO
+       stage's logic difference stops when the register, clock gate and tie counts differ, which the
+       spare base's extra flops and ties make them.
+     - low
+     - The flop is dropped from the sizing basis, the spare flop path is listed as not exercised by the
+       rehearsal, and the logic difference leaves the spares out by name.
+     - The metal ECO record lists the spares used by kind, 24 (base) and 32 (final), and no spare flop; the logic stage leaves every ``spare_*`` cell out of its counts (runs/2026-12-21-metal-eco.rst)

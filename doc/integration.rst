@@ -156,6 +156,94 @@ The grade has the outline, pins, pin order and bank places of the 800 MHz parts,
 them with the 800 MHz base revision. A chip floorplan therefore takes either speed without change. Inside
 the unit the 2% static drop is shared as 0.7% in a bank and 1.3% at the top.
 
+Metal ECO part (release 1.3)
+----------------------------
+
+From release 1.3 the 800 MHz part that ships in each revision is the metal ECO part: the spare base (the
+1.0 RTL implemented again with spare cells) with ECO 1 made in metal. It is functionally the ECO 1 part.
+Function, testbench, register map, cycle counts and ``ID`` values are the same, so ``ID[15:8]`` reads 0x11
+(base) or 0x12 (final), and software cannot tell it from the ECO 1 part. ``make handoff-spare-eco
+REV=base`` writes its views to ``build/handoff/base_spare_eco1/``, and ``REV=final`` to
+``build/handoff/final_spare_eco1/``, with the files of `Hand-off views`_ and ``base_spare_eco1`` or
+``final_spare_eco1`` as ``REV`` in every name.
+
+Outline, pins, pin order, bank and SRAM places and the power grid are those of the 800 MHz parts, so a
+chip floorplanned with a release 1.0 or ECO 1 view takes the metal ECO part without change. Its placement,
+scan chains and clock trees are the spare base's own, so read the chain lengths and the inverted chains
+from its netlist, and take the clock latency at the ``clk`` pin from its Liberty. The spare flops are in
+the chains like every other scan flop, and a chain is longer by the spare flops it passes.
+
+The spares left for the next fix are these, per copy of each level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12
+
+   * - Kind
+     - Top, base
+     - Top, final
+     - Each bank
+   * - ``INVx1``
+     - 20 of 25
+     - 20 of 25
+     - 12
+   * - ``BUFx2``
+     - 10 of 10
+     - 10 of 10
+     - 6
+   * - ``NAND2x1``
+     - 25 of 30
+     - 23 of 30
+     - 12
+   * - ``NOR2x1``
+     - 24 of 30
+     - 23 of 30
+     - 12
+   * - ``AOI21x1``
+     - 17 of 20
+     - 14 of 20
+     - 6
+   * - ``OAI21x1``
+     - 14 of 15
+     - 11 of 15
+     - 6
+   * - ``AOI22x1``
+     - 8 of 10
+     - 9 of 10
+     - none planned
+   * - ``OAI22x1``
+     - 4 of 5
+     - 5 of 5
+     - none planned
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 5, 5
+     - 5, 5
+     - 6, 6
+   * - ``HB1xp67`` (hold)
+     - 9 of 10
+     - 8 of 10
+     - 6
+   * - ``SDFHx1`` (scan flop)
+     - 10 (5 on ``clk``, 5 on ``axi_clk``)
+     - 10 (5 on ``clk``, 5 on ``axi_clk``)
+     - 6
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 5, 5
+     - 5, 5
+     - 6, 6
+   * - All
+     - 161 of 185
+     - 153 of 185
+     - 90 of 90
+
+ECO 1 took its gates from cluster col4 in the base revision and from col4 and col3 in the final revision,
+so those clusters hold fewer. The gates that ECO 1 replaced (8 in the base top and 14 in the final top)
+stay in place with their inputs tied, but they are not counted above.
+
+A fix made with these spares changes only the masks of M1 to M4 and their vias. The setup budget of each
+critical path, in levels of spare logic, is given in the specification (Spare cells and metal-only
+changes).
+
 Clocks and phase
 ----------------
 

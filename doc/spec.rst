@@ -803,6 +803,150 @@ extracted parasitics (stage 5_4_shift), since the AXI inputs lost up to 8 ps of 
 makes hold at FF worse, and the bank's hold buffers land in its loop region, already at about 75% density,
 so check their count and the region's density after the bank's clock tree stage.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The released 800 MHz parts have no spare cells, so a fix after their base layers are made needs new base
+layers. The packed format's rounding rules are the likeliest such fix, and they sit in the bank's adders.
+The spare base of each revision is the 1.0 RTL implemented again with clusters of spare cells at both
+levels, on the 800 MHz floorplan. ECO 1 is then made on its routed top in metal only, with spare cells
+and wiring. That metal ECO part is functionally the ECO 1 part, with the same function, testbench, ID
+values and cycle counts, and it is the shipping 800 MHz part of its revision, with spares left for the
+next fix.
+
+.. table:: Parts built from the spare base
+
+   ==========================  =========================================  ==============================
+   Part                        Built from                                 Sign-off configuration
+   ==========================  =========================================  ==============================
+   Spare base, bank            1.0 RTL, spares, 800 MHz floorplan          ``sau_bank-REV_spare``
+   Spare base, top             1.0 RTL, spares, spare banks                ``merrick_sau-REV_spare``
+   Metal ECO part (ships)      Routed spare base top, ECO 1 in metal       ``merrick_sau-REV_spare_eco1``
+   ==========================  =========================================  ==============================
+
+``SPARE=1`` on any flow target builds the spare base in ``build/REV_spare/``, and ``make spare-flow``,
+``signoff-spare``, ``spare-eco-flow`` and ``handoff-spare-eco`` take ``REV=base`` or ``REV=final``. The
+metal ECO part builds in ``build/REV_spare_eco1/``. The spare base keeps the 800 MHz base top's ports,
+pins, pin order and outline, and the bank and SRAM places. Its placement, scan chains, clock trees and
+routing are its own.
+
+Spare plan
+~~~~~~~~~~
+
+Spares are placed after global placement on a fixed grid of clusters over each level's standard-cell
+area. The grid comes from the floorplan alone and not from where ECO 1 is known to land, so the metal ECO
+tests the plan rather than shaping it. A top cluster holds the cells below, and a bank cluster about a
+third of them.
+
+.. table:: Contents of one spare cluster
+
+   =========================  ======  =====  ====================================================
+   Kind                       Top     Bank   Use
+   =========================  ======  =====  ====================================================
+   ``INVx1``                  5       2      Logic
+   ``BUFx2``                  2       1      Logic, hold buffer
+   ``NAND2x1``, ``NOR2x1``    6, 6    2, 2   Logic
+   ``AOI21x1``, ``OAI21x1``   4, 3    1, 1   Logic
+   ``AOI22x1``, ``OAI22x1``   2, 1    0, 0   Logic
+   ``XOR2xp5``, ``XNOR2xp5``  1, 1    1, 1   Logic, arithmetic fixes
+   ``HB1xp67``                2       1      Delay cell for hold
+   ``SDFHx1``                 2       1      Scan flop of the design's own kind
+   ``TIELOx1``, ``TIEHIx1``   1, 1    1, 1   The cluster's own ties
+   Cells                      37      15
+   =========================  ======  =====  ====================================================
+
+All spares are LVT, the design's flop flavor and the fastest that the idle power limit allows. Each spare
+gate input is tied to its cluster's ``TIELOx1``, each gate output is left open, and the gates, ties and tie
+nets are ``dont_touch``. Spare flops are connected when they are placed: at the top one per cluster on the
+ungated core clock and one on ``axi_clk``, in a bank one per cluster on the bank's clock. Their scan
+enable joins ``scan_en`` and their D is tied low. The scan stitch then puts them into the chains like
+every other scan flop, so the scan checks cover them and a metal change connects D alone. The flops are
+not ``dont_touch``, because the clock tree builder must reach them.
+
+.. table:: Spare clusters
+
+   =======  ======================================  =========  ========================  ==========
+   Level    Region                                  Clusters   Pitch                     Cells
+   =======  ======================================  =========  ========================  ==========
+   Top      West column, 23 by 155 um               5          31 um north to south      185
+   Bank     Front strip west of SRAM 0              2          18 um north to south      30
+   Bank     Loop region between the SRAMs           4          19 by 18 um               60
+   =======  ======================================  =========  ========================  ==========
+
+A spare is useful only if it can be wired to the gate it replaces. Reach is therefore measured as an M1 to
+M4 route length with the SRAMs (and at the top the banks) as walls, and every register of a level must lie
+within 25 um of a cluster by such a route. SRAM 0 blocks M1 to M4 over 8.4 by 33.6 um, so the front strip
+and the loop region each have clusters of their own. The loop region, where a rounding fix lands, has the
+finer pitch.
+
+Size. ECO 1 added 17 (base) and 22 (final) logic cells and no flop. Mapped onto the spare kinds, its
+cones take 22 and 29 gates, at most 6 of one kind in the base and 7 NOR2 in the final. A top cluster holds
+31 logic gates, so it takes a cone of ECO 1's size alone, apart from one or two gates of the most used
+kind, which come from the next cluster. A fix of the packed rounding rules changes the round-up decision
+of each binary32 half in E4, a few gates a half, so a bank cluster holds 12 logic gates. The spares come
+to 185 cells at the top (3.5% of its cells) and 90 in each bank (0.9%).
+
+Utilization is counted with the spares, which add 545 cells and 55.71 um2 over the top and four banks. The
+base comes to 51.43% (limit under 51.5%) and the final revision to 54.06% (limit 56%).
+
+Setup budget of a metal fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare cannot be sized, swapped or moved, so each level of logic taken from a spare costs about 60 ps at
+SS (a NAND2 driving 25 um of M2 and M3), against about 20 ps for a gate placed in its cone. A cone can take
+as many spare levels as its slack holds 60 ps. A cone with less than 60 ps needs new base layers. The table
+gives the slack of each critical path on the spare base at sign-off.
+
+.. table:: Spare levels that a metal fix can add, from the spare base at SS
+
+   ==============================================  ============  ============  =============
+   Path                                            Base          Final         Spare levels
+   ==============================================  ============  ============  =============
+   Bank update port (the bank's worst path)        +14.6 ps      +1.8 ps       0, 0
+   Top's worst path                                +24.1 ps      +20.9 ps      0, 0
+   Drain handshake, ``sp_out_ready`` to            +20.2 ps      +44.9 ps      0, 0
+   ``sp_out_valid``
+   Update path, flat, skid register to landing     +160.9 ps     +165.1 ps     2, 2
+   slot
+   Adder E3                                        +127.7 ps     +178.1 ps     2, 2
+   Adder E4, where a rounding fix lands            +177.5 ps     +161.2 ps     2, 2
+   ECO 1's cones: ``CTRL`` write to                +781.9 ps     +760.2 ps     13, 12
+   ``clear_on_drain``
+   ECO 1's cones: ``ID`` read data, bit 12         +657.2 ps     +607.8 ps     10, 10
+   ==============================================  ============  ============  =============
+
+The bank's worst path and the top's worst path come from the sign-off of ``sau_bank-REV_spare`` and
+``merrick_sau-REV_spare``, the flat update path from ``make flat-timing``, the adder stages from ``make
+stage-slack`` on the routed banks, and the other paths from ``make spare-budget`` on the routed tops. A
+fix of the packed rounding rules in E4 can therefore take two levels of spare logic in the final revision,
+while a fix on the bank's update port, on the top's worst paths or on the drain handshake needs new base
+layers.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A metal ECO is a set of scripted stages on the routed spare base top:
+
+1. The changed cones are found register input by register input, as ECO 1 finds them, from the proof
+   between the spare base's synthesis and the new RTL's. The spares are left out of the comparison by
+   name.
+2. The new logic is mapped onto the spare kinds only and each gate is bound to the nearest free spare of
+   its kind. The gates that the change replaces are disconnected, their inputs tied to the nearest
+   cluster's tie net, and they stay in place as spares.
+3. Hold is repaired at FF in both modes with spare delay cells and buffers only. The spare base repairs
+   hold in both modes to about +10 ps in its own flow, so only the changed paths should need it.
+4. The changed nets are routed on M1 to M4 while every other wire is held, so that M5 to M9 and the vias
+   to them stay as they are.
+
+No cell is added, removed, moved, resized or swapped in threshold, fill included. The sign-off
+configuration of the metal ECO holds its layout to the routed spare base top (``base_layers``, ports,
+pins, pin order and outline) and lists the held masks as frozen layers. Setup, hold in both modes, skew,
+drop and DRC then sign off as for ECO 1, and equivalence is proved against ECO 1's synthesis. ECO 1 adds
+no flop, so the metal ECO does not use a spare flop, and that path remains untested.
+
+The metal ECO part of each revision ships as its 800 MHz part. The spare base itself is only its starting
+point, and the ECO 1 part made on the 1.0 top is its functional reference.
+
 Out of scope
 ------------
 

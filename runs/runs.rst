@@ -247,3 +247,33 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - 1.0 DEFs and netlists equal release 1.1's; grade equals attempt 2
      - 2026-12-21-release-1.2.rst
+   * - Spare base, first routed tops
+     - merrick_sau
+     - GDS; sign-off fails clock slew at TT (80.1 and 66.4 ps at an ``axi_clk`` spare flop) and, in the base, one spine buffer's slew (0.3221 ns)
+     - not judged
+     - 0
+     - not judged
+     - 0
+     - 0 (router 0)
+     - 185 top spares, 90 a bank
+     - 2026-12-21-spare-base.rst
+   * - Spare base, leaves split at 40 um and the spine's 40% slew margin
+     - both
+     - GDS, SIGNOFF PASS at ``sau_bank`` and ``merrick_sau`` of both spare bases (working runs), own checks and spare check pass
+     - bank +14.6 / top +24.1 base, bank +1.8 / top +20.9 final
+     - 0
+     - top +9.6 / +8.5 base, +9.6 / +9.6 final (func / shift)
+     - 0
+     - 0 (router 0)
+     - utilization with spares 51.43% base, 54.06% final
+     - 2026-12-21-spare-base.rst
+   * - Metal ECO 1 on the spare base tops
+     - merrick_sau
+     - GDS, SIGNOFF PASS at both metal ECO tops (working runs), own checks and spare check pass
+     - +24.2 base, +20.8 final
+     - 0
+     - +9.6 base, +9.6 final (func and shift)
+     - 0
+     - 0 (router 0)
+     - 24 and 32 spares used; no cell added, removed, moved or resized; masks V1 to M4 only
+     - 2026-12-21-metal-eco.rst

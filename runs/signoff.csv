@@ -59,6 +59,26 @@ merrick_sau-base_spare,setup_slack_ns,0.024051
 merrick_sau-base_spare,synth_cells,5222
 merrick_sau-base_spare,timed_endpoints,11260
 merrick_sau-base_spare,wire_length_um,78742.8
+merrick_sau-base_spare_eco1,bench_drain_cycles,256
+merrick_sau-base_spare_eco1,bench_idle_end_ns,7798.75
+merrick_sau-base_spare_eco1,bench_idle_start_ns,5298.75
+merrick_sau-base_spare_eco1,bench_load_end_ns,5218.12
+merrick_sau-base_spare_eco1,bench_load_start_ns,216.875
+merrick_sau-base_spare_eco1,bench_peak_updates_per_cycle,2
+merrick_sau-base_spare_eco1,bench_sustained_updates_per_cycle,2
+merrick_sau-base_spare_eco1,cell_area_um2,1370.3
+merrick_sau-base_spare_eco1,core_area_um2,16587.2
+merrick_sau-base_spare_eco1,die_area_um2,17157.8
+merrick_sau-base_spare_eco1,excepted_endpoints,12
+merrick_sau-base_spare_eco1,exceptions,6
+merrick_sau-base_spare_eco1,hold_slack_ns,0.009645
+merrick_sau-base_spare_eco1,max_delays_ns,11.25
+merrick_sau-base_spare_eco1,period_ns,1.25
+merrick_sau-base_spare_eco1,power_mw,52.7577
+merrick_sau-base_spare_eco1,setup_slack_ns,0.024221
+merrick_sau-base_spare_eco1,synth_cells,5287
+merrick_sau-base_spare_eco1,timed_endpoints,11260
+merrick_sau-base_spare_eco1,wire_length_um,79173.2
 merrick_sau-final,bench_drain_cycles,256
 merrick_sau-final,bench_idle_end_ns,7807.5
 merrick_sau-final,bench_idle_start_ns,5307.5
@@ -119,6 +139,26 @@ merrick_sau-final_spare,setup_slack_ns,0.020905
 merrick_sau-final_spare,synth_cells,5280
 merrick_sau-final_spare,timed_endpoints,11300
 merrick_sau-final_spare,wire_length_um,80540.6
+merrick_sau-final_spare_eco1,bench_drain_cycles,256
+merrick_sau-final_spare_eco1,bench_idle_end_ns,7807.5
+merrick_sau-final_spare_eco1,bench_idle_start_ns,5307.5
+merrick_sau-final_spare_eco1,bench_load_end_ns,5226.88
+merrick_sau-final_spare_eco1,bench_load_start_ns,225.625
+merrick_sau-final_spare_eco1,bench_peak_updates_per_cycle,2
+merrick_sau-final_spare_eco1,bench_sustained_updates_per_cycle,2
+merrick_sau-final_spare_eco1,cell_area_um2,1391.43
+merrick_sau-final_spare_eco1,core_area_um2,16587.2
+merrick_sau-final_spare_eco1,die_area_um2,17157.8
+merrick_sau-final_spare_eco1,excepted_endpoints,12
+merrick_sau-final_spare_eco1,exceptions,6
+merrick_sau-final_spare_eco1,hold_slack_ns,0.009583
+merrick_sau-final_spare_eco1,max_delays_ns,11.25
+merrick_sau-final_spare_eco1,period_ns,1.25
+merrick_sau-final_spare_eco1,power_mw,53.4536
+merrick_sau-final_spare_eco1,setup_slack_ns,0.020802
+merrick_sau-final_spare_eco1,synth_cells,5310
+merrick_sau-final_spare_eco1,timed_endpoints,11300
+merrick_sau-final_spare_eco1,wire_length_um,81337.3
 merrick_sau_900-base,bench_drain_cycles,256
 merrick_sau_900-base,bench_idle_end_ns,6937.77
 merrick_sau_900-base,bench_idle_start_ns,4713.77
