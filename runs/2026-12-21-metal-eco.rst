@@ -148,10 +148,11 @@ views and read them back (``READBACK base_spare_eco1 PASS``). The final part's h
 Repeat
 ------
 
-A second run of every stage of the base revision into another folder wrote stage databases,
-``5_5_eco.odb``, ``6_final.odb`` and ``6_final.def`` equal to the first run's byte for byte (cmp). Its
+A second run of every stage of each revision into another folder (for the final revision ``make
+spare-eco-flow REV=final ECO_BUILD=build/final_spare_eco1_rep``) wrote stage databases, ``5_5_eco.odb``,
+``6_final.odb``, ``6_final.def`` and ``6_final.v`` equal to the first run's byte for byte (cmp). Its
 ``1_synth.v`` differs from the first only in the ``src`` attributes that name the folder, and the SPEF in
-its date line. The final revision has not been repeated.
+its date line.
 
 Not done
 --------

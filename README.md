@@ -163,8 +163,9 @@ for the drop analysis in `signoff/merrick_sau.toml`.
 - The final spare bank's update port has +1.8 ps of setup at SS, and the spare base tops' worst paths
   +24.1 and +20.9 ps, so a metal fix there needs new base layers (the table of spare levels in the
   specification).
-- The metal ECO's final revision has been run once; the base revision's stages were repeated byte for
-  byte.
+- The metal ECO's logic stage (`eco/spare_logic.tcl`) repeats about 140 lines of ECO 1's cone search
+  (`eco/eco1_logic.tcl`) rather than sharing them, so that ECO 1's stage script stayed unchanged until a
+  release run can confirm that a shared copy rebuilds ECO 1 byte for byte.
 - The final ECO's routing stops once with DRT-1231 on a pin beside a new cell, in every rebuild so far; the
   stage then runs again in a fresh session with that pin's net taken up, which routes clean.
 - Thin margins of the 900 MHz grade: the final top's setup from `sp_in_valid` to the stream port's
