@@ -142,8 +142,8 @@ ECO 1 bench, mutants and coverage ran on the patched copy of the sources.
      - SPARES PASS, 24 used, worst reach 23.22 um
      - SPARES PASS, 32 used, worst reach 23.49 um
 
-Every own check's bad input failed as required. ``make handoff-spare-eco REV=base`` wrote the base part's
-views and read them back (``READBACK base_spare_eco1 PASS``). The final part's hand-off was not run.
+Every own check's bad input failed as required. ``make handoff-spare-eco`` wrote both parts' views and read
+them back (``READBACK base_spare_eco1 PASS``, ``READBACK final_spare_eco1 PASS``).
 
 Repeat
 ------

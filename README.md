@@ -24,7 +24,7 @@ on it in metal only (the metal ECO part, in `build/REV_spare_eco1/`), which is t
 `merrick_sau-base_spare`, `sau_bank-final_spare` and `merrick_sau-final_spare`, with every own check and
 the spare check (`make spares`) passing (runs/2026-12-21-spare-base.rst). The metal ECO used 24 (base) and
 32 (final) spare cells, added, removed, moved or resized no cell, and changed only the masks V1 to M4
-(runs/2026-12-21-metal-eco.rst). Both metal ECO tops gave **SIGNOFF PASS** at `merrick_sau-base_spare_eco1` and `merrick_sau-final_spare_eco1` in working runs, with every own check and the spare check on their used spares, and the base part's hand-off views were written and read back with no failure. A clean `make release` of all sixteen configurations is
+(runs/2026-12-21-metal-eco.rst). Both metal ECO tops gave **SIGNOFF PASS** at `merrick_sau-base_spare_eco1` and `merrick_sau-final_spare_eco1` in working runs, with every own check and the spare check on their used spares, and both parts' hand-off views were written and read back with no failure. A clean `make release` of all sixteen configurations is
 the next step; until it has run, release 1.2 is the current release.
 
 **Release 1.2 is commit cad482e.** It adds a 900 MHz grade of both revisions, built from the ECO 1 RTL
