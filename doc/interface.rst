@@ -153,8 +153,8 @@ The AXI reset alone does the following:
 - counts and error flags are kept, because they belong to the core.
 
 The ready outputs are cleared before the logic behind them takes the reset, so no port accepts a transfer
-while the logic behind it is in reset. An AXI write accepted at edges 1 to 4 of a core reset takes effect
-before the core reset does.
+while the logic behind it is in reset. An AXI write or read accepted at edges 1 to 4 of a core reset takes
+effect before the core reset does, so a flag that it sets reads 0 after the reset.
 
 Under the AXI reset alone, a write or read can be accepted at AXI edges 1 to 3 and at none from edge 4 on,
 and a write takes effect at the edge at which it is accepted. A reserved-mode write accepted there sets
@@ -163,8 +163,11 @@ and a write takes effect at the edge at which it is accepted. A reserved-mode wr
 see the response of such a transfer only if ``s_axi_bready`` or ``s_axi_rready`` is high at an AXI edge up
 to and including edge 4.
 
-A request presented in the first cycle after a reset ends is accepted as soon as its port opens: for the
-lanes and the stream port that is after the +0.0 fill, for AXI a few cycles after the release.
+A request presented in the first cycle after a reset ends is accepted as soon as its port opens. Count the
+edges from the first that samples the pin high as edge 1. After the core reset, ``STATUS.INIT_DONE`` is set
+at core edge 139, the lanes take their first update at edge 141, and the AXI port takes a request at core
+edge 11 or 12, whichever is an AXI edge. After the AXI reset alone, the AXI port takes a request at AXI
+edge 5.
 
 Modes
 -----
@@ -214,8 +217,9 @@ port opens only when no update or load is in flight. ``STATUS.BUSY`` is high fro
 Leaving DRAIN stops new row reads at once, but every row already read is still delivered, and the last
 beat delivered carries ``sp_out_last``. With ``CLEAR_ON_DRAIN`` set, exactly the delivered words are
 cleared, and the words of beats that were not delivered keep their sums. The new mode's port opens only
-when every read row has been delivered and every clear write is done. A drain interrupted this way does not
-set ``DRAIN_DONE``. The AXI reset alone leaves DRAIN in the same way.
+when every read row has been delivered and every clear write is done. A drain interrupted this way sets
+``DRAIN_DONE`` only if it had already read row 255, so that all 256 beats are delivered. The AXI reset alone
+leaves DRAIN in the same way.
 
 A LOAD pass that is left early has written exactly the beats that were accepted.
 
@@ -224,6 +228,10 @@ again before the change is complete. The mode that ``CTRL`` holds when the old o
 then entered, and a LOAD or DRAIN pass starts at beat 0. For example, in DRAIN with rows 0 to 5 read and
 the sink stalled, a write of ACCUMULATE followed by a write of DRAIN gives a first pass that ends with
 ``sp_out_last`` on the beat of row 5, followed by a full pass of 256 beats from beat 0.
+
+A write accepted at the edge at which the old operation finishes comes after it. The mode that ``CTRL``
+held before the write is entered and shown in ``PORT_MODE``, and its ``LOAD_DONE`` or ``DRAIN_DONE`` is
+cleared, but no port opens. The written mode then follows as a new change.
 
 Updates
 -------
@@ -269,10 +277,12 @@ its two-entry buffer held.
 Loads and drains
 ----------------
 
-In LOAD, ``sp_in_ready`` is high while the pass has beats left and the two-entry load buffer has room. In
-DRAIN, ``sp_out_valid`` rises within a few cycles of the port opening, and the unit sends one beat per
-cycle while ``sp_out_ready`` is high. When the sink stalls, the unit stops reading rows once its drain
-buffer is full and resumes when there is room. Backpressure never loses, repeats or reorders a beat.
+In LOAD, ``sp_in_ready`` is high in every cycle while the pass has beats left, so a source that is always
+valid loads 256 beats in 256 cycles. In DRAIN, ``sp_out_valid`` rises within a few cycles of the port
+opening, and the unit sends one beat per cycle while ``sp_out_ready`` is high. When the sink stalls, the
+unit stops reading rows once five rows are read and not yet delivered, and resumes when one is delivered,
+so at most five beats follow a stall or the stop of row reads at a mode change. Backpressure never loses,
+repeats or reorders a beat.
 
 Registers
 ---------
@@ -302,7 +312,8 @@ DRAIN_COUNT.
      - STATUS
      - RO
      - 0
-     - [1:0] PORT_MODE (the mode whose port was opened last; it keeps the old mode while BUSY is high), [4] BUSY, [5] INIT_DONE, [6] LOAD_DONE,
+     - [1:0] PORT_MODE (the mode whose port was opened last; it keeps the old mode while BUSY is high), [4] BUSY
+       (a mode change is pending; updates in flight in ACCUMULATE do not set it), [5] INIT_DONE, [6] LOAD_DONE,
        [7] DRAIN_DONE
    * - 0x00C
      - ERROR
@@ -372,6 +383,9 @@ The error flags are set by these events:
    * - BAD_ADDRESS
      - an access to an offset above 0x01F
 
+INVALID and OVERFLOW from an update are set before ``STATUS.BUSY`` falls for a mode change written after the
+update was accepted.
+
 Writing 1 to a flag clears it. If the event that sets a flag happens in the same core cycle as the write
 that clears it, the flag stays set.
 
@@ -412,6 +426,8 @@ AXI4-Lite rules
 - A read and a write in the same cycle are independent. A read of a register that is written in the same
   cycle returns the old value.
 - ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (``2'b00``) otherwise.
+- A request is accepted at the second AXI edge at which it is presented, once the previous response of its
+  kind has been taken, and its response is presented from that edge on.
 
 Arithmetic
 ----------

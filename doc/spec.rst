@@ -222,7 +222,7 @@ A drain sends one bank-local word to all four banks each cycle. ``drain_valid`` 
 registered at the bank input, that register drives the SRAM read port, and the data are registered at the
 bank output. ``drain_data_valid`` follows ``drain_valid`` after ``DRAIN_LATENCY`` (three) cycles. With
 ``drain_clear`` the bank writes +0.0 to the word one cycle after the read edge. The sequencer issues a read
-only while the drain FIFO has room for all reads in flight, which is about six beats. With the sink
+only while the drain FIFO has room for all reads in flight, which is five beats. With the sink
 always ready, 256 beats then take 256 cycles.
 
 After the core reset, each bank writes +0.0 to all 128 rows of both SRAMs at once (128 cycles) and then
