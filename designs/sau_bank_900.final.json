@@ -30,10 +30,10 @@
       "rtl/sau_reset_sync.sv",
       "rtl/sau_clock_reset.sv",
       "rtl/sau_lane_in.sv",
-      "rtl/sau_xbar.sv",
-      "rtl/sau_stream_port.sv",
+      "build/final_eco1/src/rtl/sau_xbar.sv",
+      "build/final_eco1/src/rtl/sau_stream_port.sv",
       "build/final_eco1/src/rtl/sau_regs.sv",
-      "rtl/merrick_sau.sv",
+      "build/final_eco1/src/rtl/merrick_sau.sv",
       "model/fakeregfile_128x64.v",
       "build/final_eco1/src/tb/merrick_sau_tb.sv"
     ],

@@ -704,6 +704,24 @@ moves no release 1.0 cell, and repairs hold in both modes (func and shift). The 
 unchanged. Each ECO'd top has a sign-off configuration of its own, ``signoff/merrick_sau.toml`` run with
 ``rev=base_eco1`` or ``rev=final_eco1``.
 
+Drain reset fix
+~~~~~~~~~~~~~~~
+
+A bank takes the core reset two core cycles after the top's logic. ``bank_rst`` is one register behind
+``rst`` and stretched past the bank clock gates' latency, and each bank registers it once more. Until a
+bank's own reset has cleared them, its outputs still carry drain rows, credit returns, busy, ``init_done``
+and error pulses from before the reset. Every top register that takes a bank output is therefore cleared
+while ``rst`` or ``bank_rst`` is asserted: the drain FIFO's count and write select, its entry writes and
+``sp_out_valid`` in the stream port, the registered credit returns in the crossbar, and the registered bank
+status in the register file. A core reset of any legal length then presents no drain beat from edge 5 on,
+and the next pass starts from an empty FIFO.
+
+The fix is a second pair of patches in ``eco/``, applied after ECO 1's, so every part built from the ECO 1
+RTL carries it: the 800 MHz ECO 1 parts, the 900 MHz grade and the metal ECO part. ``test=resets`` of the
+ECO 1 bench adds core resets of exactly two and three cycles during a DRAIN pass, with the sink ready and
+with it stalled. It checks that no beat is taken from edge 5 of the reset until a new pass starts, that the
+next mode change completes, and that a new LOAD, ACCUMULATE and DRAIN return the loaded words.
+
 900 MHz grade
 -------------
 

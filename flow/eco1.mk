@@ -7,7 +7,8 @@
 
 ECO_DIR = $(abspath $(ECO_BUILD))/merrick_sau
 ECO_START = $(abspath $(BUILD))/merrick_sau
-ECO_PATCHES = $(sort $(wildcard eco/eco1-*.patch))
+# ECO 1, then the drain reset fix, which every ECO 1 part carries
+ECO_PATCHES = eco/eco1-rtl.patch eco/eco1-tb.patch eco/drain-reset-rtl.patch eco/drain-reset-tb.patch
 # Thread count of every ECO session; both revisions run side by side
 ECO_CORES ?= 6
 ECO_SETTINGS = REV=$(REV) DONT_USE=$(TOP_DONT_USE) PATCHES=$(ECO_PATCHES)
@@ -24,7 +25,7 @@ eco-reports: $(ECO_DIR)/6_final_slow.rpt $(ECO_DIR)/6_final_fast.rpt
 # Rewrite a stamp only when the hashes of its inputs or the settings change
 define eco_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(ECO_SETTINGS)'; sha256sum $(filter-out eco-content,$^); } > $@.$$$$; \
+	@{ echo '$(ECO_SETTINGS)'; sha256sum $(filter-out eco-content,$^) $(ECO_STAMP_COPY); } > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
@@ -59,6 +60,10 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 ECO_RESULTS = $(ECO_DIR)/orfs/results/asap7/merrick_sau/base
 
+# The synthesis stamp follows the content of the copy's RTL, constraints and settings, which the
+# patches change, and not the bench's.
+ECO_SYNTH_COPY = $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/constraints/*.sdc $(ECO_SRC)/flow/merrick_sau/config.mk
+$(ECO_DIR)/stamps/synth.sha256: ECO_STAMP_COPY = $(ECO_SYNTH_COPY)
 $(ECO_DIR)/stamps/synth.sha256: $(ECO_SRC)/applied $(TOP_BANK_LEF) $(TOP_BANK_SLOW) eco-content
 	$(eco_stamp)
 

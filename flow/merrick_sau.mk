@@ -33,8 +33,9 @@ TOP_OPENROAD = TOP_DIR=$(TOP_DIR) PLATFORM_DIR=$(TOP_PLATFORM) BANK_VIEWS=$(TOP_
 TOP_RTL = $(addprefix rtl/,$(shell grep -o '[a-z0-9_]*\.sv' $(TOP_FLOW)/config.mk))
 TOP_BANK_LEF = $(BANK_VIEWS)/sau_bank.lef
 TOP_BANK_SLOW = $(BANK_VIEWS)/sau_bank_slow.lib
-# The grade reads the ECO 1 sources, whose stamp follows their content.
-TOP_SOURCES = $(if $(GRADE),$(ECO_SRC)/applied $(ECO_BUILD)/stamps/src.sha256,$(TOP_RTL))
+# The grade reads the ECO 1 sources, and its synthesis stamp follows the content of the copy's
+# RTL, constraints and settings, so that a change of the bench alone starts no stage.
+TOP_SOURCES = $(if $(GRADE),$(ECO_SRC)/applied,$(TOP_RTL))
 TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_FLOW)/config.mk constraints/merrick_sau.func.sdc \
   $(TOP_BANK_LEF) $(TOP_BANK_SLOW)
 TOP_SETTINGS = REV=$(REV) DONT_USE=$(TOP_DONT_USE)$(if $(GRADE), GRADE=$(GRADE))$(if $(SPARE), SPARE=$(SPARE))
@@ -57,7 +58,7 @@ top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 # but unchanged file starts no stage.
 define top_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(TOP_SETTINGS)'; sha256sum $(filter-out top-content,$^); } > $@.$$$$; \
+	@{ echo '$(TOP_SETTINGS)'; sha256sum $(filter-out top-content,$^) $(TOP_STAMP_COPY); } > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
@@ -69,6 +70,7 @@ $(TOP_DIR)/stamps/tree_settings.txt: top-content
 	@echo '$(TOP_TREE_SETTINGS)' > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
+$(TOP_DIR)/stamps/synth.sha256: TOP_STAMP_COPY = $(if $(GRADE),$(ECO_SYNTH_COPY))
 $(TOP_DIR)/stamps/synth.sha256: $(TOP_SYNTH_INPUTS) top-content
 	$(top_stamp)
 
