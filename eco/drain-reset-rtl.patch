@@ -10,29 +10,34 @@
      .drain_open          (drain_open),
 --- a/rtl/sau_regs.sv
 +++ b/rtl/sau_regs.sv
-@@ -225,12 +225,20 @@
+@@ -96,6 +96,7 @@
+ 
+   // core domain
+   logic [3:0]  bank_init_seen;
++  logic [3:0]  bank_status_mask;
+   logic [3:0]  bank_invalid_seen;
+   logic [3:0]  bank_overflow_seen;
+   logic [2:0]  init_settle;
+@@ -225,12 +226,17 @@
      end
    end
  
 -  // register bank status
 +  // Register bank status, held clear until the bank reset has ended, since the banks show their
-+  // values from before the core reset for two cycles after it reaches the top.
++  // values from before the core reset for two cycles after it reaches the top. The status is
++  // masked rather than reset, so that synthesis keeps the registers of release 1.0, which an
++  // ECO on a routed 1.0 top matches by name.
++  assign bank_status_mask = {4{~(rst | bank_rst)}};
++
    always_ff @(posedge clk) begin
 -    bank_init_seen <= bank_init_done;
 -    bank_busy_seen <= bank_busy;
 -    bank_invalid_seen <= bank_err_invalid;
 -    bank_overflow_seen <= bank_err_overflow;
-+    if (rst | bank_rst) begin
-+      bank_init_seen <= 4'b0000;
-+      bank_busy_seen <= 4'b0000;
-+      bank_invalid_seen <= 4'b0000;
-+      bank_overflow_seen <= 4'b0000;
-+    end else begin
-+      bank_init_seen <= bank_init_done;
-+      bank_busy_seen <= bank_busy;
-+      bank_invalid_seen <= bank_err_invalid;
-+      bank_overflow_seen <= bank_err_overflow;
-+    end
++    bank_init_seen <= bank_init_done & bank_status_mask;
++    bank_busy_seen <= bank_busy & bank_status_mask;
++    bank_invalid_seen <= bank_err_invalid & bank_status_mask;
++    bank_overflow_seen <= bank_err_overflow & bank_status_mask;
    end
  
    // Wait a few cycles after the bank reset before trusting init_done, because

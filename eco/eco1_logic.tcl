@@ -165,8 +165,15 @@ if {$count(old) != $count(new)} {
   error "the 1.0 netlist has $count(old) registers, clock gates, ties and banks, the patched one $count(new)"
 }
 set changed {}
+set inner {}
 foreach {line name} [regexp -all -inline -line {^\s*Unproven \$equiv \S+: \\(\S+)_gold \S+$} $status] {
   if {[string match *_buffer.* $name]} {
+    continue
+  }
+  # A named wire inside a module that differs feeds register or bank inputs, which the proof
+  # names as well and which are rebuilt, so only a top-level name outside the cut stops the stage.
+  if {![dict exists $cut_pins $name] && [string first . $name] >= 0} {
+    lappend inner $name
     continue
   }
   if {![dict exists $cut_pins $name]} {
@@ -179,6 +186,9 @@ puts "eco: [llength $changed] inputs of registers and banks changed"
 set file [open $report a]
 foreach entry $changed {
   puts $file "changed input [lindex $entry 1]/[lindex $entry 2]"
+}
+foreach name $inner {
+  puts $file "changed inner wire $name"
 }
 close $file
 

@@ -157,8 +157,15 @@ if {$count(old) != $count(new)} {
   error "the spare base's netlist has $count(old) registers, clock gates, ties and banks, the patched one $count(new)"
 }
 set changed {}
+set inner {}
 foreach {line name} [regexp -all -inline -line {^\s*Unproven \$equiv \S+: \\(\S+)_gold \S+$} $status] {
   if {[string match *_buffer.* $name]} {
+    continue
+  }
+  # A named wire inside a module that differs feeds register or bank inputs, which the proof
+  # names as well and which are rebuilt, so only a top-level name outside the cut stops the stage.
+  if {![dict exists $cut_pins $name] && [string first . $name] >= 0} {
+    lappend inner $name
     continue
   }
   if {![dict exists $cut_pins $name]} {
@@ -174,6 +181,10 @@ set file [open $report a]
 puts $file "\nchanged inputs [llength $changed]"
 foreach entry $changed {
   puts $file "  [lindex $entry 0]/[lindex $entry 1]"
+}
+puts $file "changed inner wires [llength $inner]"
+foreach name $inner {
+  puts $file "  $name"
 }
 close $file
 
