@@ -51,6 +51,10 @@ $(error GRADE is empty or 900, not $(GRADE))
 endif
 
 # The spare base
+# The spare base and the metal ECO part are outside make signoff, make release and CI. They last ran
+# whole at commit a400058, with ECO 1 alone among the ECO patches. With the drain reset fix among
+# them, the metal ECO stops in its logic stage, because the fix maps onto more gates than the spare
+# base holds (runs/2026-12-22-drain-reset.rst).
 # It implements the 1.0 RTL at 800 MHz on the 800 MHz floorplan, with spare cells put in after
 # global placement at both levels (flow/spares.tcl). The top repairs hold in scan shift before
 # routing and again on the routed top, so that both modes reach about +10 ps at FF and a metal
@@ -149,7 +153,7 @@ eco-four-state: eco-src
 
 # CI: every step runs and is reported, the first failure does not hide the rest
 # The frozen 1.0 design keeps its bench; mutants and coverage run on the ECO 1 design.
-CI_STEPS = bench eco-bench eco-mutants eco-four-state unit bank-place top-place-early early checks checks-bad grade-early spare-early
+CI_STEPS = bench eco-bench eco-mutants eco-four-state unit bank-place top-place-early early checks checks-bad grade-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -250,11 +254,10 @@ handoff-grade:
 	$(MAKE) --no-print-directory handoff REV=$(REV) GRADE=900 HANDOFF_REV=$(REV)_900
 
 # Every configuration as a graph of jobs, each one make target for one revision, which make runs up
-# to RELEASE_JOBS at a time as their inputs allow. The spare base and its metal ECO form the longest
-# chain, so they are listed first. The final revision's frozen tables read the base revision's routed
-# databases, each ECO's the top that it changes, and the grade's and the spare base's the 1.0 base
-# top. A top's sign-off reads its bank's report, so the bank's run goes first. The floorplan match
-# of every pair comes last.
+# to RELEASE_JOBS at a time as their inputs allow. The final revision's frozen tables read the base
+# revision's routed databases, each ECO's the top that it changes, and the grade's the 1.0 base top.
+# A top's sign-off reads its bank's report, so the bank's run goes first. The floorplan match of
+# every pair comes last. The spare base and the metal ECO part are not built here (see the README).
 RELEASE_JOBS ?= 6
 REVISIONS = base final
 JOB = scripts/job.sh
@@ -262,22 +265,17 @@ JOB = scripts/job.sh
 define release_jobs
 job-flow-$(1): ; @$$(JOB) signoff-flow $(1)
 job-grade-$(1): ; @$$(JOB) grade-flow $(1)
-job-spare-$(1): ; @$$(JOB) spare-flow $(1)
 job-eco-$(1): job-flow-$(1) ; @$$(JOB) eco-flow $(1)
-job-spare-eco-$(1): job-spare-$(1) ; @$$(JOB) spare-eco-flow $(1)
 job-runs-$(1): job-flow-$(1) job-flow-base ; @$$(JOB) signoff-runs $(1)
 job-eco-runs-$(1): job-eco-$(1) job-runs-$(1) ; @$$(JOB) signoff-eco-runs $(1)
 job-grade-runs-$(1): job-grade-$(1) job-flow-base ; @$$(JOB) signoff-grade-runs $(1)
-job-spare-runs-$(1): job-spare-$(1) job-flow-base ; @$$(JOB) signoff-spare-runs $(1)
-job-spare-eco-runs-$(1): job-spare-eco-$(1) job-spare-runs-$(1) ; @$$(JOB) signoff-spare-eco-runs $(1)
 job-handoff-eco-$(1): job-eco-$(1) ; @$$(JOB) handoff-eco $(1)
 job-handoff-grade-$(1): job-grade-$(1) ; @$$(JOB) handoff-grade $(1)
-job-handoff-spare-eco-$(1): job-spare-eco-$(1) ; @$$(JOB) handoff-spare-eco $(1)
 endef
 $(foreach rev,$(REVISIONS),$(eval $(call release_jobs,$(rev))))
 
-SIGNOFF_JOBS = $(foreach kind,spare-eco-runs eco-runs grade-runs spare-runs runs,$(addprefix job-$(kind)-,$(REVISIONS)))
-HANDOFF_JOBS = $(foreach kind,handoff-spare-eco handoff-eco handoff-grade,$(addprefix job-$(kind)-,$(REVISIONS)))
+SIGNOFF_JOBS = $(foreach kind,eco-runs grade-runs runs,$(addprefix job-$(kind)-,$(REVISIONS)))
+HANDOFF_JOBS = $(foreach kind,handoff-eco handoff-grade,$(addprefix job-$(kind)-,$(REVISIONS)))
 
 signoff:
 	status=0; \
@@ -285,8 +283,8 @@ signoff:
 	scripts/run_steps.sh revisions-match revisions-match-bad revisions-match-eco || status=1; \
 	exit $$status
 
-# Release: every sign-off run as a release run, and the hand-off views of the ECO 1, grade and
-# metal ECO parts of both revisions
+# Release: every sign-off run as a release run, and the hand-off views of the ECO 1 and grade parts
+# of both revisions
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
 

@@ -74,25 +74,20 @@ REVISIONS_ENV = STAGE=$(STAGE) MATCH_TOP_A=build/base/merrick_sau/$(STAGE).odb M
 .PHONY: revisions-match revisions-match-bad revisions-match-eco
 revisions-match revisions-match-bad: STAGE = 6_final
 
-# The 900 MHz grade and the spare base of each revision against the 800 MHz base revision
+# The 900 MHz grade of each revision against the 800 MHz base revision
 revisions-match:
 	$(REVISIONS_ENV) openroad -exit -no_init scripts/compare_revisions.tcl
-	for part in base_900 final_900 base_spare final_spare; do \
+	for part in base_900 final_900; do \
 	  STAGE=$(STAGE) MATCH_TOP_B=build/$$part/merrick_sau/$(STAGE).odb MATCH_BANK_B=build/$$part/sau_bank/$(STAGE).odb \
 	    openroad -exit -no_init scripts/compare_revisions.tcl || exit 1; \
 	done
 
-# The same for the two ECO 1 tops, whose banks are the 1.0 banks, and for each metal ECO top, whose
-# banks are the spare banks, against the 800 MHz base revision
+# The same for the two ECO 1 tops, whose banks are the 1.0 banks
 revisions-match-eco: STAGE = 6_final
 revisions-match-eco:
 	STAGE=$(STAGE) MATCH_TOP_A=build/base_eco1/merrick_sau/$(STAGE).odb MATCH_TOP_B=build/final_eco1/merrick_sau/$(STAGE).odb \
 	  MATCH_BANK_A=build/base_eco1/sau_bank/$(STAGE).odb MATCH_BANK_B=build/final_eco1/sau_bank/$(STAGE).odb \
 	  openroad -exit -no_init scripts/compare_revisions.tcl
-	for part in base_spare_eco1 final_spare_eco1; do \
-	  STAGE=$(STAGE) MATCH_TOP_B=build/$$part/merrick_sau/$(STAGE).odb MATCH_BANK_B=build/$$part/sau_bank/$(STAGE).odb \
-	    openroad -exit -no_init scripts/compare_revisions.tcl || exit 1; \
-	done
 
 # Move bank 1 of the final revision's top one site east
 revisions-match-bad:
