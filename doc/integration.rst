@@ -96,8 +96,9 @@ ECO 1 changes the register file of both revisions after release 1.0: a ``CTRL`` 
 byte lane 0 no longer writes CLEAR_ON_DRAIN and the format bits, and ``ID[15:8]`` reads 0x11 (base) or
 0x12 (final). The interface page gives the rule. The change was made on each revision's routed 1.0 top,
 so outline, pins, pin order, bank and SRAM places, power grid, scan chains and clock tree are those of
-release 1.0, and no 1.0 cell moved. The banks are the 1.0 banks, unchanged. Each ECO'd top adds a few
-dozen cells next to the AXI register logic, and hold buffers.
+release 1.0, and no 1.0 cell moved. The banks are the 1.0 banks, unchanged. With the drain reset fix
+(below), each ECO'd top adds about 110 logic cells next to the register file, the stream port and the
+crossbar, and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +125,12 @@ dozen cells next to the AXI register logic, and hold buffers.
 
 Software tells an ECO 1 part from a release 1.0 part by ``ID[15:12]``. A chip floorplanned with a
 release 1.0 view takes the ECO 1 views without change to its floorplan or pin connections.
+
+From release 1.3 on, the 800 MHz ECO 1 parts and the 900 MHz grade also carry the drain reset fix. The stream port, the crossbar's credit counters and the register file
+then ignore the banks' outputs until the bank reset has ended, so a core reset of any legal length gives no
+drain beat from edge 5 on (see `Reset sequencing`_). The fix is made in the top's logic, so outline, pins,
+banks and views are as described here. ``ID`` is unchanged, so software cannot tell a part with the fix from
+one without it.
 
 900 MHz grade
 -------------
@@ -155,94 +162,6 @@ ECO 1 part, so software cannot tell the grade from that part by ``ID``.
 The grade has the outline, pins, pin order and bank places of the 800 MHz parts, and its sign-off compares
 them with the 800 MHz base revision. A chip floorplan therefore takes either speed without change. Inside
 the unit the 2% static drop is shared as 0.7% in a bank and 1.3% at the top.
-
-Metal ECO part (release 1.3)
-----------------------------
-
-From release 1.3 the 800 MHz part that ships in each revision is the metal ECO part: the spare base (the
-1.0 RTL implemented again with spare cells) with ECO 1 made in metal. It is functionally the ECO 1 part.
-Function, testbench, register map, cycle counts and ``ID`` values are the same, so ``ID[15:8]`` reads 0x11
-(base) or 0x12 (final), and software cannot tell it from the ECO 1 part. ``make handoff-spare-eco
-REV=base`` writes its views to ``build/handoff/base_spare_eco1/``, and ``REV=final`` to
-``build/handoff/final_spare_eco1/``, with the files of `Hand-off views`_ and ``base_spare_eco1`` or
-``final_spare_eco1`` as ``REV`` in every name.
-
-Outline, pins, pin order, bank and SRAM places and the power grid are those of the 800 MHz parts, so a
-chip floorplanned with a release 1.0 or ECO 1 view takes the metal ECO part without change. Its placement,
-scan chains and clock trees are the spare base's own, so read the chain lengths and the inverted chains
-from its netlist, and take the clock latency at the ``clk`` pin from its Liberty. The spare flops are in
-the chains like every other scan flop, and a chain is longer by the spare flops it passes.
-
-The spares left for the next fix are these, per copy of each level:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 12 12
-
-   * - Kind
-     - Top, base
-     - Top, final
-     - Each bank
-   * - ``INVx1``
-     - 20 of 25
-     - 20 of 25
-     - 12
-   * - ``BUFx2``
-     - 10 of 10
-     - 10 of 10
-     - 6
-   * - ``NAND2x1``
-     - 25 of 30
-     - 23 of 30
-     - 12
-   * - ``NOR2x1``
-     - 24 of 30
-     - 23 of 30
-     - 12
-   * - ``AOI21x1``
-     - 17 of 20
-     - 14 of 20
-     - 6
-   * - ``OAI21x1``
-     - 14 of 15
-     - 11 of 15
-     - 6
-   * - ``AOI22x1``
-     - 8 of 10
-     - 9 of 10
-     - none planned
-   * - ``OAI22x1``
-     - 4 of 5
-     - 5 of 5
-     - none planned
-   * - ``XOR2xp5``, ``XNOR2xp5``
-     - 5, 5
-     - 5, 5
-     - 6, 6
-   * - ``HB1xp67`` (hold)
-     - 9 of 10
-     - 8 of 10
-     - 6
-   * - ``SDFHx1`` (scan flop)
-     - 10 (5 on ``clk``, 5 on ``axi_clk``)
-     - 10 (5 on ``clk``, 5 on ``axi_clk``)
-     - 6
-   * - ``TIELOx1``, ``TIEHIx1``
-     - 5, 5
-     - 5, 5
-     - 6, 6
-   * - All
-     - 161 of 185
-     - 153 of 185
-     - 90 of 90
-
-ECO 1 took its gates from cluster col4 in the base revision and from col4 and col3 in the final revision,
-so those clusters hold fewer. The gates that ECO 1 replaced (8 in the base top and 14 in the final top)
-stay in place with their inputs tied, but they are not counted above.
-
-A fix made with these spares changes only the masks of M1 to M4 and their vias. The setup budget of each
-critical path, in levels of spare logic, is given in the specification (Spare cells and metal-only
-changes).
 
 Clocks and phase
 ----------------
@@ -299,6 +218,11 @@ Either reset may also be used alone at any time. The core reset alone drops all 
 the counts and flags, and returns ``CTRL`` to its reset value, so no LOAD or DRAIN pass starts again after
 it. Write the mode again once ``STATUS.INIT_DONE`` is set. The AXI reset alone returns ``CTRL`` to ACCUMULATE and keeps the counts, and a drain
 in progress finishes delivering the rows it has read. The interface page gives the full rules.
+
+Parts of releases 1.0 to 1.2 break these rules after a core reset of two or three core cycles during a
+DRAIN pass. They can present stale drain beats from edge 6 on, and then either never complete the next
+mode change or return wrong words from every later pass. With such a part, hold ``rst_n`` low for at least
+four core cycles. Parts with the drain reset fix (see `ECO 1`_) follow the rules at every legal length.
 
 Pins
 ----

@@ -716,8 +716,9 @@ while ``rst`` or ``bank_rst`` is asserted: the drain FIFO's count and write sele
 status in the register file. A core reset of any legal length then presents no drain beat from edge 5 on,
 and the next pass starts from an empty FIFO.
 
-The fix is a second pair of patches in ``eco/``, applied after ECO 1's, so every part built from the ECO 1
-RTL carries it: the 800 MHz ECO 1 parts, the 900 MHz grade and the metal ECO part. ``test=resets`` of the
+The fix is a second pair of patches in ``eco/``, applied after ECO 1's, so the parts built from the ECO 1
+RTL carry it: the 800 MHz ECO 1 parts and the 900 MHz grade. The metal ECO part cannot take it (see
+`Spare cells and metal-only changes`_). ``test=resets`` of the
 ECO 1 bench adds core resets of exactly two and three cycles during a DRAIN pass, with the sink ready and
 with it stalled. It checks that no beat is taken from edge 5 of the reset until a new pass starts, that the
 next mode change completes, and that a new LOAD, ACCUMULATE and DRAIN return the loaded words.
@@ -828,9 +829,11 @@ The released 800 MHz parts have no spare cells, so a fix after their base layers
 layers. The packed format's rounding rules are the likeliest such fix, and they sit in the bank's adders.
 The spare base of each revision is the 1.0 RTL implemented again with clusters of spare cells at both
 levels, on the 800 MHz floorplan. ECO 1 is then made on its routed top in metal only, with spare cells
-and wiring. That metal ECO part is functionally the ECO 1 part, with the same function, testbench, ID
-values and cycle counts, and it is the shipping 800 MHz part of its revision, with spares left for the
-next fix.
+and wiring. That metal ECO part has the function, ID values and cycle counts of ECO 1 without the drain
+reset fix (see `Drain reset fix`_), and it does not ship. The fix mapped onto the spare kinds takes 167
+gates at the top, among them 64 ``NOR2x1`` against the 30 that the five top clusters hold, so it cannot
+be made in metal on the spare base. The spare base and the metal ECO stages are kept as they last ran
+whole, with ECO 1 alone, and are outside the release and CI.
 
 .. table:: Parts built from the spare base
 
@@ -839,7 +842,7 @@ next fix.
    ==========================  =========================================  ==============================
    Spare base, bank            1.0 RTL, spares, 800 MHz floorplan          ``sau_bank-REV_spare``
    Spare base, top             1.0 RTL, spares, spare banks                ``merrick_sau-REV_spare``
-   Metal ECO part (ships)      Routed spare base top, ECO 1 in metal       ``merrick_sau-REV_spare_eco1``
+   Metal ECO part              Routed spare base top, ECO 1 in metal       ``merrick_sau-REV_spare_eco1``
    ==========================  =========================================  ==============================
 
 ``SPARE=1`` on any flow target builds the spare base in ``build/REV_spare/``, and ``make spare-flow``,
@@ -962,8 +965,8 @@ pins, pin order and outline) and lists the held masks as frozen layers. Setup, h
 drop and DRC then sign off as for ECO 1, and equivalence is proved against ECO 1's synthesis. ECO 1 adds
 no flop, so the metal ECO does not use a spare flop, and that path remains untested.
 
-The metal ECO part of each revision ships as its 800 MHz part. The spare base itself is only its starting
-point, and the ECO 1 part made on the 1.0 top is its functional reference.
+The spare base itself is only the metal ECO's starting point, and the ECO 1 part made on the 1.0 top is
+its functional reference.
 
 Out of scope
 ------------

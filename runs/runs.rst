@@ -277,3 +277,33 @@ hold is at FF once a clock tree exists. Records are the ``.rst`` files beside th
      - 0 (router 0)
      - 24 and 32 spares used; no cell added, removed, moved or resized; masks V1 to M4 only
      - 2026-12-21-metal-eco.rst
+   * - ECO 1 again with the drain reset fix on the routed 1.0 tops
+     - merrick_sau
+     - GDS, SIGNOFF PASS at both ECO 1 tops (working runs), own checks pass
+     - +3.9 base, +34.6 final
+     - 0
+     - +10.0 / +9.8 base, +10.0 / +10.0 final (func / shift)
+     - 0
+     - 0 (router 0)
+     - 141 and 133 cells added, 50 and 64 removed, none moved
+     - 2026-12-22-drain-reset.rst
+   * - 900 MHz grade again with the drain reset fix
+     - both
+     - GDS, SIGNOFF PASS at both levels of both revisions (working runs), own checks pass
+     - bank +28.4 / top +33.4 base, bank +2.4 / top +5.4 final
+     - 0
+     - top +9.3 / +9.3 base, +9.3 / +9.6 final (func / shift)
+     - 0
+     - 0 (router 0)
+     - utilization 51.12% base, 53.74% final; SLVT 2.88% and 2.48%
+     - 2026-12-22-drain-reset.rst
+   * - Metal ECO with the drain reset fix on the base spare base
+     - merrick_sau
+     - logic stage: no free spare NOR2x1 (167 mapped gates)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 64 NOR2x1 needed, 30 in the top's clusters
+     - 2026-12-22-drain-reset.rst

@@ -26,19 +26,19 @@ merrick_sau-base_eco1,bench_load_end_ns,5218.12
 merrick_sau-base_eco1,bench_load_start_ns,216.875
 merrick_sau-base_eco1,bench_peak_updates_per_cycle,2
 merrick_sau-base_eco1,bench_sustained_updates_per_cycle,2
-merrick_sau-base_eco1,cell_area_um2,1339.77
+merrick_sau-base_eco1,cell_area_um2,1344.55
 merrick_sau-base_eco1,core_area_um2,16587.2
 merrick_sau-base_eco1,die_area_um2,17157.8
 merrick_sau-base_eco1,excepted_endpoints,12
 merrick_sau-base_eco1,exceptions,6
-merrick_sau-base_eco1,hold_slack_ns,0.009888
+merrick_sau-base_eco1,hold_slack_ns,0.009812
 merrick_sau-base_eco1,max_delays_ns,11.25
 merrick_sau-base_eco1,period_ns,1.25
-merrick_sau-base_eco1,power_mw,52.7171
-merrick_sau-base_eco1,setup_slack_ns,0.042083
-merrick_sau-base_eco1,synth_cells,5287
+merrick_sau-base_eco1,power_mw,52.7215
+merrick_sau-base_eco1,setup_slack_ns,0.003937
+merrick_sau-base_eco1,synth_cells,5302
 merrick_sau-base_eco1,timed_endpoints,11240
-merrick_sau-base_eco1,wire_length_um,77432.3
+merrick_sau-base_eco1,wire_length_um,78762.2
 merrick_sau-base_spare,bench_drain_cycles,256
 merrick_sau-base_spare,bench_idle_end_ns,7798.75
 merrick_sau-base_spare,bench_idle_start_ns,5298.75
@@ -106,19 +106,19 @@ merrick_sau-final_eco1,bench_load_end_ns,5226.88
 merrick_sau-final_eco1,bench_load_start_ns,225.625
 merrick_sau-final_eco1,bench_peak_updates_per_cycle,2
 merrick_sau-final_eco1,bench_sustained_updates_per_cycle,2
-merrick_sau-final_eco1,cell_area_um2,1341.01
+merrick_sau-final_eco1,cell_area_um2,1344.19
 merrick_sau-final_eco1,core_area_um2,16587.2
 merrick_sau-final_eco1,die_area_um2,17157.8
 merrick_sau-final_eco1,excepted_endpoints,12
 merrick_sau-final_eco1,exceptions,6
-merrick_sau-final_eco1,hold_slack_ns,0.009925
+merrick_sau-final_eco1,hold_slack_ns,0.010014
 merrick_sau-final_eco1,max_delays_ns,11.25
 merrick_sau-final_eco1,period_ns,1.25
-merrick_sau-final_eco1,power_mw,53.3194
-merrick_sau-final_eco1,setup_slack_ns,0.03504
-merrick_sau-final_eco1,synth_cells,5310
+merrick_sau-final_eco1,power_mw,53.3244
+merrick_sau-final_eco1,setup_slack_ns,0.034642
+merrick_sau-final_eco1,synth_cells,5297
 merrick_sau-final_eco1,timed_endpoints,11280
-merrick_sau-final_eco1,wire_length_um,78845.2
+merrick_sau-final_eco1,wire_length_um,79891.3
 merrick_sau-final_spare,bench_drain_cycles,256
 merrick_sau-final_spare,bench_idle_end_ns,7807.5
 merrick_sau-final_spare,bench_idle_start_ns,5307.5
@@ -166,19 +166,19 @@ merrick_sau_900-base,bench_load_end_ns,4642.04
 merrick_sau_900-base,bench_load_start_ns,192.932
 merrick_sau_900-base,bench_peak_updates_per_cycle,2
 merrick_sau_900-base,bench_sustained_updates_per_cycle,2
-merrick_sau_900-base,cell_area_um2,1346.46
+merrick_sau_900-base,cell_area_um2,1350.62
 merrick_sau_900-base,core_area_um2,16587.2
 merrick_sau_900-base,die_area_um2,17157.8
 merrick_sau_900-base,excepted_endpoints,12
 merrick_sau_900-base,exceptions,6
-merrick_sau_900-base,hold_slack_ns,0.002431
+merrick_sau_900-base,hold_slack_ns,0.009306
 merrick_sau_900-base,max_delays_ns,11.111
 merrick_sau_900-base,period_ns,1.111
-merrick_sau_900-base,power_mw,57.1967
-merrick_sau_900-base,setup_slack_ns,0.051357
-merrick_sau_900-base,synth_cells,5287
+merrick_sau_900-base,power_mw,57.1916
+merrick_sau_900-base,setup_slack_ns,0.033388
+merrick_sau_900-base,synth_cells,5302
 merrick_sau_900-base,timed_endpoints,11240
-merrick_sau_900-base,wire_length_um,77953.5
+merrick_sau_900-base,wire_length_um,79211
 merrick_sau_900-final,bench_drain_cycles,256
 merrick_sau_900-final,bench_idle_end_ns,6945.55
 merrick_sau_900-final,bench_idle_start_ns,4721.55
@@ -186,19 +186,19 @@ merrick_sau_900-final,bench_load_end_ns,4649.83
 merrick_sau_900-final,bench_load_start_ns,200.716
 merrick_sau_900-final,bench_peak_updates_per_cycle,2
 merrick_sau_900-final,bench_sustained_updates_per_cycle,2
-merrick_sau_900-final,cell_area_um2,1347.91
+merrick_sau_900-final,cell_area_um2,1361.86
 merrick_sau_900-final,core_area_um2,16587.2
 merrick_sau_900-final,die_area_um2,17157.8
 merrick_sau_900-final,excepted_endpoints,12
 merrick_sau_900-final,exceptions,6
-merrick_sau_900-final,hold_slack_ns,0.007278
+merrick_sau_900-final,hold_slack_ns,0.009269
 merrick_sau_900-final,max_delays_ns,11.111
 merrick_sau_900-final,period_ns,1.111
-merrick_sau_900-final,power_mw,57.867
-merrick_sau_900-final,setup_slack_ns,0.000828
-merrick_sau_900-final,synth_cells,5310
+merrick_sau_900-final,power_mw,57.884
+merrick_sau_900-final,setup_slack_ns,0.005422
+merrick_sau_900-final,synth_cells,5297
 merrick_sau_900-final,timed_endpoints,11280
-merrick_sau_900-final,wire_length_um,78758.7
+merrick_sau_900-final,wire_length_um,79559.3
 sau_bank-base,bench_drain_cycles,256
 sau_bank-base,bench_idle_end_ns,7798.75
 sau_bank-base,bench_idle_start_ns,5298.75
