@@ -232,3 +232,5 @@ CI
 
 A clean clone of commit 110fd81 ran ``.ci/run`` with an empty HOME in 19 minutes 38 seconds, beside the
 sign-off runs, and passed for both revisions (``ci passed for: base final``).
+A second clean clone, of commit a71fc80 (records and documents added), passed in 10 minutes 15 seconds on
+a quiet machine.
